@@ -1,0 +1,196 @@
+================================
+rudderfish-cfr integration notes
+================================
+
+.. |TBD-die| replace:: **[to be measured]**
+
+The ``cfr`` macro is placed eight times in a row on the transmit front-end chip, once per antenna path. Each instance
+takes its samples from the band combiner on its west side and passes them to the predistorter on its east side. The
+long north and south edges abut the neighbouring paths, so they carry no pins. The registers are reached from an
+AHB-Lite bridge across the die.
+
+Pins and edges
+==============
+
+All pins are on M4. The input stream, the AHB-Lite port, the clocks, the reset and scan are on the west edge, and the
+output stream is on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 34 26
+
+   * - Pins
+     - Edge
+     - Budget at the pin
+     - Driver and load
+   * - ``s_axis_tdata``, ``s_axis_tvalid``
+     - west
+     - input delay 375 ps on ``clk``
+     - BUFx2_ASAP7_75t_L, 2 fF
+   * - ``m_axis_tdata``, ``m_axis_tvalid``
+     - east
+     - output delay 330 ps on ``clk``
+     - 2 fF
+   * - ``ahb_*`` inputs, ``ahb_hresetn`` included
+     - west
+     - input delay 1.2 ns on ``hclk``
+     - BUFx2_ASAP7_75t_L
+   * - ``ahb_*`` outputs
+     - west
+     - output delay 1.2 ns on ``hclk``
+     - 10 fF
+   * - ``clk``, ``hclk``, ``rst_n``
+     - west
+     - clocks, asynchronous reset
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - timed in ``shift`` only
+     - 10 fF on ``scan_out``
+
+The stream budgets are small because the combiner and the predistorter abut the block. In the block's constraints
+the delays are referred to the mean arrival of the clock at the block's port registers. The ports are described in
+the Interface, section Ports.
+
+Clocks
+======
+
+``clk`` runs at 1.0625 GHz (941 ps) and ``hclk`` at 400 MHz (2.5 ns). The two are asynchronous, and the block needs
+no phase relation between them. The register crossing does rely on their ratio. After a fabric reset the payload is
+held for two ``hclk`` periods, which must cover the four ``clk`` periods that the core needs to see the request fall,
+so the ``hclk`` period must be at least twice the ``clk`` period.
+
+In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
+``hclk``. In functional mode ``scan_en`` must be tied to 0.
+
+Both clocks must run while their resets are asserted, because the flops have synchronous resets.
+
+Resets
+======
+
+The two resets are independent, and the block needs no order between them.
+
+* ``rst_n`` is the core reset from the radio's reset controller. It is asynchronous at the pin and synchronized
+  inside. Hold it low for at least the minimum length given in the Specification, section Resets, with ``clk``
+  running.
+* ``ahb_hresetn`` is the AHB bus reset, synchronous to ``hclk`` and timed like the other AHB inputs. One ``hclk``
+  edge with it low resets the fabric logic.
+
+At power-up, assert both. Either can be released first. After ``rst_n`` rises, register accesses end with ERROR until
+the core has recovered, so software should read ID until it ends OKAY before it programs the block. The block then
+runs in bypass with both thresholds at 0xFFFF. Software loads the pulse tables, writes the thresholds and clears
+CONTROL.BYPASS. The Interface, section Pulse tables, gives the order of these steps.
+
+A core reset alone restarts the datapath and returns the registers to their reset values. The output then
+carries zeros for as many valid samples as the latency. A fabric reset alone leaves the datapath and its
+settings running.
+
+Latency
+=======
+
+The figure handed to the top is the latency in valid samples measured by the testbench, which prints it as ``FIGURE
+latency_samples``. The specified value is 202 valid samples, constant for any valid pattern and within the limit of
+208. At the radio's sample rate of 983.04 Msps, 202 samples are 205.5 ns. The output's valid pattern repeats the
+input's pattern a fixed number of ``clk`` cycles later.
+
+Power
+=====
+
+The block's power pins are the VDD and VSS straps on M7, which run north to south across the full height. The chip
+grid lands on them from above. Inside the block, M5 and M6 straps and the M1 and M2 rails carry the supply to the
+cells, and a macro grid joins the SRAMs' M4 power pins to M5. The positions and widths of the straps are in the LEF
+abstract.
+
+Static IR drop inside the block is held to 3% of the supply on each rail, measured from the M7 pins. The drop of the
+chip grid above the pins adds to it, so the chip's budget must allow for the block's 3%. The analysis takes the
+SRAMs at 10 mW in all (1.2 mW for each 256x32 macro and 2.0 mW for each two-port macro) and the logic at the activity
+of the testbench's workload run.
+
+Hand-off views
+==============
+
+The Makefile builds the hand-off views from the routed database into ``build/cfr/handoff/``. The list below is what it
+builds once the flow is complete. At this writing the flow runs through placement (``make place``), and the hand-off
+targets are still to be added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 16 42
+
+   * - View
+     - File
+     - Target
+     - Built from
+   * - GDS
+     - ``cfr.gds``
+     - ``make gds``
+     - routed database, with the kit's cell and SRAM layouts merged
+   * - LEF abstract
+     - ``cfr.lef``
+     - ``make lef``
+     - routed database, abstract with pins, M7 power pins and obstructions
+   * - Liberty
+     - ``cfr_ss.lib``, ``cfr_ff.lib``
+     - ``make liberty``
+     - timing model of the routed block with extracted parasitics, at SS and FF
+   * - sign-off netlist
+     - ``cfr.v``
+     - ``make netlist``
+     - routed netlist with scan chains, clones and hold buffers, as checked by sign-off
+   * - SPEF
+     - ``cfr_ss.spef``, ``cfr_ff.spef``
+     - ``make spef``
+     - parasitic extraction of the routed database at each corner
+   * - SDC
+     - ``cfr_func.sdc``, ``cfr_shift.sdc``
+     - ``make sdc``
+     - the block's constraints by mode, as used for sign-off
+
+``make handoff`` builds all of them. Figures in the Liberty view that depend on the SRAM timing rest on a typical-only
+SRAM model and are estimates.
+
+Measured results
+================
+
+No figure below has been measured yet. The table is updated from the sign-off runs and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Target
+     - Measured
+   * - latency (valid samples)
+     - 202, limit 208
+     - not yet measured
+   * - throughput in the workload (ppm)
+     - 1,000,000
+     - not yet measured
+   * - input duty in the workload (ppm)
+     - at least 925,000
+     - not yet measured
+   * - setup at SS, ``clk`` and ``hclk``
+     - 941 ps and 2.5 ns
+     - not yet run
+   * - hold at SS and FF
+     - no violations
+     - not yet run
+   * - SRAM read paths at SS
+     - at least 90 ps of slack
+     - not yet run
+   * - static IR drop
+     - at most 3% per rail
+     - not yet run
+   * - die
+     - 4:1, 52% starting utilization
+     - |TBD-die|
+   * - SLVT share of cells
+     - at most 28%
+     - not yet run
+   * - datapath register fanout after placement
+     - at most 24 sinks
+     - not yet run
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - not yet run
