@@ -14,8 +14,8 @@ COARSE_CUT_LAG = 144
 FINE_THRESHOLD_LAG = 154
 FINE_ASSIGN_LAG = 161
 FINE_CUT_LAG = 200
-FIRST_ACCEPTED_CYCLE = 5
-RESET_MIN_CYCLES = 4
+FIRST_ACCEPTED_CYCLE = 2
+RESET_MIN_CYCLES = 2
 
 # Clock cycles after a core reset before an access is sure to find the core ready
 CORE_READY_CYCLES = 64
@@ -96,6 +96,7 @@ OP_END = 15
 # Scenario numbers coded in the testbench
 SCENARIO_FABRIC_RESET_READ = 1
 SCENARIO_CORE_RESET_WRITE = 2
+SCENARIO_RESET_SWEEP = 3
 
 FILLER_SAMPLE = 0x7FFF8001
 
@@ -581,6 +582,15 @@ class CfrModel:
                 if error:
                     raise ModelError("command %d: scenario 1 write must be legal" % index)
                 result.responses[index] = (False, item["data"] & 0xFFFFFFFF)
+            elif op == OP_SCENARIO and item["number"] == SCENARIO_RESET_SWEEP:
+                # Sweep ends after core resets with the coarse threshold written and read back
+                if item["addr"] != 0x000C:
+                    raise ModelError("command %d: scenario 3 must name the coarse threshold" % index)
+                epoch = Epoch(len(result.epochs), epoch.table_versions[-1][1])
+                result.epochs.append(epoch)
+                error, value = self.access(epoch, True, item["addr"], item["data"], 2)
+                result.responses[index] = (False, item["data"] & 0xFFFF)
+                ready_wait = None
             elif op == OP_SCENARIO:
                 raise ModelError("command %d: scenario %d has no model" % (index, item["number"]))
             elif op == OP_END:

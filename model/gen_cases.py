@@ -814,11 +814,24 @@ def case_core_reset_short(fine_allocators, tables):
     return case, "core reset between two stream runs"
 
 
+def case_reset_sweep(fine_allocators, tables):
+    case = Case("reset_sweep", fine_allocators, 1402)
+    case.comment("core and fabric resets swept across accesses in the testbench")
+    case.scenario(model.SCENARIO_RESET_SWEEP, ADDR_COARSE_THRESHOLD, 0x4803)
+    final = case.read(ADDR_COARSE_THRESHOLD)
+    result = case.finish()
+
+    require(len(result.epochs) == 2, "scenario did not start a new epoch")
+    require(case.response(final) == (False, 0x4803), "threshold not written at the end of the sweep")
+    return case, "reset sweep with no stream"
+
+
 CASES = [("workload", case_workload), ("dr1_adjacent_fine_peaks", case_dr1),
          ("dr2_fine_allocators_busy", case_dr2), ("dr3_full_scale_overlap", case_dr3),
          ("dr9_threshold_mid_peak", case_dr9), ("dr10_bypass_stopped", case_dr10),
          ("core_reset_mid_pulse", case_core_reset), ("registers", case_registers),
-         ("fabric_reset_table_read", case_fabric_reset), ("core_reset_short_access", case_core_reset_short)]
+         ("fabric_reset_table_read", case_fabric_reset), ("core_reset_short_access", case_core_reset_short),
+         ("reset_sweep", case_reset_sweep)]
 
 
 def main():
