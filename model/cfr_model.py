@@ -7,13 +7,13 @@ import sys
 
 # Pipeline constants fixed by the RTL
 # Steps are counted in accepted samples. A lag of d means that the event for sample n happens at step n + d.
-LATENCY = 202
+LATENCY = 206
 COARSE_THRESHOLD_LAG = 3
-COARSE_ASSIGN_LAG = 10
-COARSE_CUT_LAG = 144
-FINE_THRESHOLD_LAG = 154
-FINE_ASSIGN_LAG = 161
-FINE_CUT_LAG = 200
+COARSE_ASSIGN_LAG = 12
+COARSE_CUT_LAG = 146
+FINE_THRESHOLD_LAG = 156
+FINE_ASSIGN_LAG = 165
+FINE_CUT_LAG = 204
 FIRST_ACCEPTED_CYCLE = 2
 RESET_MIN_CYCLES = 2
 

@@ -28,13 +28,13 @@ module cfr #(
   localparam int TABLES = 2 + FINE_ALLOCATORS;
 
   // Align every pulse centre with its peak
-  // The coarse combine sits 145 samples behind the input (ingress 1, detection to subtraction 16,
-  // half pulse 128) and the fine combine 56 behind it (detection to subtraction 24, half pulse 32).
-  // The egress and output registers then give a latency of 202 samples.
-  localparam int COARSE_DELAY = 143;
-  localparam int FINE_DELAY = 55;
-  localparam logic [7:0] COARSE_FORCE_STEPS = 8'd144;
-  localparam logic [7:0] OUTPUT_FORCE_STEPS = 8'd202;
+  // The coarse combine sits 147 samples behind the input (ingress 1, detection to subtraction 18,
+  // half pulse 128) and the fine combine 58 behind it (detection to subtraction 26, half pulse 32).
+  // The egress and output registers then give a latency of 206 samples.
+  localparam int COARSE_DELAY = 145;
+  localparam int FINE_DELAY = 57;
+  localparam logic [7:0] COARSE_FORCE_STEPS = 8'd146;
+  localparam logic [7:0] OUTPUT_FORCE_STEPS = 8'd206;
 
   // Index the sample enable leaves
   localparam int EN_DETECT = 0;

@@ -16,34 +16,36 @@ module cfr_fine_detect (
 );
 
   logic             bank_enable;
-  logic [15:0]      point_i [4];
-  logic [15:0]      point_q [4];
-  logic [3:0][30:0] square_i;
-  logic [3:0][30:0] square_q;
-  logic [3:0][31:0] value_square;
+  logic [3:0][31:0] point;
+  logic [3:0][63:0] power_rows;
   logic [3:0][31:0] power;
-  logic [3:0][31:0] value_power;
-  logic [3:0][31:0] power_wait;
-  logic [3:0][31:0] value_wait;
-  logic [3:1]       falling_next;
-  logic [3:1]       falling_wait;
-  logic [2:0]       order_next;
-  logic [2:0]       order_wait;
-  logic [3:0]       above;
-  logic [3:0]       left_ok;
-  logic [3:0]       right_ok;
-  logic [3:0]       candidate;
-  logic [3:0]       win;
-  logic             boundary_falls_next;
+  logic [3:0][31:0] value;
+  logic             boundary_falls;
+  logic [3:1]       falling;
+  logic             later_middle;
+  logic [2:0]       peak;
+  logic [2:0]       pick;
+  logic [31:0]      pick_power;
+  logic [31:0]      pick_value;
+  logic             best_valid;
+  logic [1:0]       best_phase;
   logic [31:0]      best_power;
   logic [31:0]      best_value;
+  logic             last_rises;
+  logic [31:0]      last_power;
+  logic [31:0]      last_value;
+  logic             last_above;
+  logic             best_above;
+  logic             take_last;
+  logic [31:0]      winner_power;
+  logic             winner_valid;
+  logic             keep;
   logic             newer_valid;
   logic [1:0]       newer_phase;
   logic [31:0]      newer_power;
   logic [31:0]      newer_value;
   logic [15:0]      newer_threshold;
   logic [7:0]       newer_count;
-  logic             boundary_falls;
   logic             older_valid;
   logic [1:0]       older_phase;
   logic [31:0]      older_power;
@@ -51,10 +53,10 @@ module cfr_fine_detect (
   logic [15:0]      older_threshold;
   logic             choose_newer;
   logic [7:0]       older_count;
-  logic             wait_power_clk_low;
-  logic             wait_power_clk_high;
-  logic             wait_value_clk_low;
-  logic             wait_value_clk_high;
+  logic             best_data_clk;
+  logic             best_value_clk;
+  logic             last_data_clk;
+  logic             last_value_clk;
   logic             newer_data_clk;
   logic             newer_tag_clk;
   logic             older_data_clk;
@@ -62,59 +64,117 @@ module cfr_fine_detect (
   logic             report_data_clk;
   logic             report_tag_clk;
 
-  // Square a component from its ones' complement magnitude
-  // A negative x is -(y + 1) with y = ~x, so x * x = y * y + 2 * y + 1. Only the upper triangle of y * y
-  // is summed, each cross product once at double weight.
-  function automatic logic [30:0] square(input logic [15:0] x);
+  // Squared magnitude of one point in carry-save form
+  // A negative component x is -(y + 1) with y = ~x, so x * x = y * y + 2 * y + 1. Only the upper triangle of
+  // y * y is summed, each cross product once at double weight. The bits of both components are reduced column by
+  // column with full and half adders until two rows remain, and the carry-propagate add is left to the next stage.
+  localparam int STAGES = 6;
+  localparam int TARGET [STAGES] = '{13, 9, 6, 4, 3, 2};
+
+  function automatic logic [63:0] magnitude(input logic [31:0] sample);
+    logic [31:0][39:0] bits;
+    logic [31:0][39:0] next_bits;
+    int height [32];
+    int next_height;
+    int target;
+    int carries;
+    int excess;
+    int full;
+    int half;
     logic [14:0] y;
-    logic [30:0] total;
-    y = x[14:0] ^ {15{x[15]}};
-    total = x[15] ? {15'd0, y, 1'b1} : '0;
-    for (int i = 0; i < 15; i++) begin
-      total = total + (y[i] ? ((31'(y) >> (i + 1)) << (2 * i + 2)) | (31'd1 << (2 * i)) : '0);
+    logic sign;
+    logic [63:0] rows;
+    for (int k = 0; k < 32; k++) begin
+      height[k] = 0;
     end
-    return total;
+    bits = '0;
+    for (int c = 0; c < 2; c++) begin
+      y = sample[16*c +: 15] ^ {15{sample[16*c+15]}};
+      sign = sample[16*c+15];
+      bits[0][height[0]] = sign;
+      height[0]++;
+      for (int i = 0; i < 15; i++) begin
+        bits[i+1][height[i+1]] = sign & y[i];
+        height[i+1]++;
+        bits[2*i][height[2*i]] = y[i];
+        height[2*i]++;
+        for (int j = i + 1; j < 15; j++) begin
+          bits[i+j+1][height[i+j+1]] = y[i] & y[j];
+          height[i+j+1]++;
+        end
+      end
+    end
+    for (int stage = 0; stage < STAGES; stage++) begin
+      target = TARGET[stage];
+      next_bits = '0;
+      carries = 0;
+      for (int k = 0; k < 32; k++) begin
+        excess = height[k] + carries - target;
+        full = (excess > 0) ? excess / 2 : 0;
+        half = (excess > 0) ? excess % 2 : 0;
+        next_height = carries;
+        for (int t = 0; t < full; t++) begin
+          next_bits[k][next_height] = bits[k][3*t] ^ bits[k][3*t+1] ^ bits[k][3*t+2];
+          next_height++;
+          if (k < 31) begin
+            next_bits[k+1][t] = (bits[k][3*t] & bits[k][3*t+1]) | (bits[k][3*t] & bits[k][3*t+2]) | (bits[k][3*t+1] & bits[k][3*t+2]);
+          end
+        end
+        if (half > 0) begin
+          next_bits[k][next_height] = bits[k][3*full] ^ bits[k][3*full+1];
+          next_height++;
+          if (k < 31) begin
+            next_bits[k+1][full] = bits[k][3*full] & bits[k][3*full+1];
+          end
+        end
+        for (int t = 3 * full + 2 * half; t < height[k]; t++) begin
+          next_bits[k][next_height] = bits[k][t];
+          next_height++;
+        end
+        height[k] = next_height;
+        carries = full + half;
+      end
+      bits = next_bits;
+    end
+    for (int k = 0; k < 32; k++) begin
+      rows[k] = bits[k][0];
+      rows[32+k] = bits[k][1];
+    end
+    return rows;
   endfunction
 
   assign bank_enable = en | rst;
 
-  // Square both components of every point
-  for (genvar p = 0; p < 4; p++) begin : g_square
-    logic square_clk;
+  // Hold the points and square them
+  for (genvar p = 0; p < 4; p++) begin : g_point
+    logic point_clk;
+    logic rows_clk;
+    logic power_clk;
     logic value_clk;
 
-    assign point_i[p] = in_points[32*p +: 16];
-    assign point_q[p] = in_points[32*p+16 +: 16];
-
-    cfr_clock_gate u_square_gate (
+    cfr_clock_gate u_point_gate (
       .clk        (clk),
       .enable     (bank_enable),
       .test_enable(scan_en),
-      .gated_clk  (square_clk)
+      .gated_clk  (point_clk)
     );
 
-    always_ff @(posedge square_clk) begin
-      square_i[p] <= rst ? '0 : square(point_i[p]);
-      square_q[p] <= rst ? '0 : square(point_q[p]);
+    always_ff @(posedge point_clk) begin
+      point[p] <= rst ? '0 : in_points[32*p +: 32];
     end
 
-    // Carry the point value
-    cfr_clock_gate u_value_gate (
+    cfr_clock_gate u_rows_gate (
       .clk        (clk),
       .enable     (bank_enable),
       .test_enable(scan_en),
-      .gated_clk  (value_clk)
+      .gated_clk  (rows_clk)
     );
 
-    always_ff @(posedge value_clk) begin
-      value_square[p] <= rst ? '0 : in_points[32*p +: 32];
+    always_ff @(posedge rows_clk) begin
+      power_rows[p] <= rst ? '0 : magnitude(in_points[32*p +: 32]);
     end
-  end
 
-  // Add the squares
-  for (genvar p = 0; p < 4; p++) begin : g_power
-    logic power_clk;
-
+    // Add the two rows
     cfr_clock_gate u_power_gate (
       .clk        (clk),
       .enable     (bank_enable),
@@ -123,98 +183,103 @@ module cfr_fine_detect (
     );
 
     always_ff @(posedge power_clk) begin
-      power[p] <= rst ? '0 : square_i[p] + square_q[p];
-      value_power[p] <= rst ? '0 : value_square[p];
+      power[p] <= rst ? '0 : power_rows[p][31:0] + power_rows[p][63:32];
+    end
+
+    cfr_clock_gate u_value_gate (
+      .clk        (clk),
+      .enable     (bank_enable),
+      .test_enable(scan_en),
+      .gated_clk  (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      value[p] <= rst ? '0 : point[p];
     end
   end
 
-  // Order the points of one sample
-  assign falling_next[1] = power[0] > power[1];
-  assign falling_next[2] = power[1] > power[2];
-  assign falling_next[3] = power[2] > power[3];
-  assign order_next[0] = power[2] > power[0];
-  assign order_next[1] = power[3] > power[0];
-  assign order_next[2] = power[3] > power[1];
+  // Compare neighbouring points
+  // The last point of the previous sample against the first of this one serves both samples: it is the left
+  // test of this first point and the right test of that last point.
+  assign boundary_falls = last_power > power[0];
+  assign falling[1] = power[0] > power[1];
+  assign falling[2] = power[1] > power[2];
+  assign falling[3] = power[2] > power[3];
+  assign later_middle = power[2] > power[0];
 
-  // Hold the sample until the next phase-0 point arrives
-  cfr_clock_gate u_wait_power_gate_low (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .test_enable(scan_en),
-    .gated_clk  (wait_power_clk_low)
-  );
-
-  always_ff @(posedge wait_power_clk_low) begin
-    power_wait[0] <= rst ? '0 : power[0];
-    power_wait[1] <= rst ? '0 : power[1];
-  end
-
-  cfr_clock_gate u_wait_power_gate_high (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .test_enable(scan_en),
-    .gated_clk  (wait_power_clk_high)
-  );
-
-  always_ff @(posedge wait_power_clk_high) begin
-    power_wait[2] <= rst ? '0 : power[2];
-    power_wait[3] <= rst ? '0 : power[3];
-  end
-
-  cfr_clock_gate u_wait_value_gate_low (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .test_enable(scan_en),
-    .gated_clk  (wait_value_clk_low)
-  );
-
-  always_ff @(posedge wait_value_clk_low) begin
-    value_wait[0] <= rst ? '0 : value_power[0];
-    value_wait[1] <= rst ? '0 : value_power[1];
-  end
-
-  cfr_clock_gate u_wait_value_gate_high (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .test_enable(scan_en),
-    .gated_clk  (wait_value_clk_high)
-  );
-
-  always_ff @(posedge wait_value_clk_high) begin
-    value_wait[2] <= rst ? '0 : value_power[2];
-    value_wait[3] <= rst ? '0 : value_power[3];
-    falling_wait <= rst ? '0 : falling_next;
-    order_wait <= rst ? '0 : order_next;
-  end
-
-  // Test the newer sample against the threshold and its neighbours
-  assign boundary_falls_next = power_wait[3] > power[0];
-
-  for (genvar p = 0; p < 4; p++) begin : g_test
-    assign above[p] = power_wait[p] > threshold_squared;
-  end
-
-  assign left_ok[0] = ~boundary_falls;
-  assign left_ok[3:1] = ~falling_wait;
-  assign right_ok[2:0] = falling_wait;
-  assign right_ok[3] = boundary_falls_next;
-  assign candidate = above & left_ok & right_ok;
-
-  // Pick the largest candidate, lower phase on a tie
-  // Neighbouring points are never both candidates, so only the three distant pairs are ordered.
-  assign win[0] = candidate[0] & ~(candidate[2] & order_wait[0]) & ~(candidate[3] & order_wait[1]);
-  assign win[1] = candidate[1] & ~(candidate[3] & order_wait[2]);
-  assign win[2] = candidate[2] & (~candidate[0] | order_wait[0]);
-  assign win[3] = candidate[3] & (~candidate[0] | order_wait[1]) & (~candidate[1] | order_wait[2]);
+  // Pick the largest local maximum of the first three phases, lower phase on a tie
+  // Neighbours are never both maxima, so only phases 0 and 2 can compete.
+  assign peak[0] = ~boundary_falls & falling[1];
+  assign peak[1] = ~falling[1] & falling[2];
+  assign peak[2] = ~falling[2] & falling[3];
+  assign pick[0] = peak[0] & ~(peak[2] & later_middle);
+  assign pick[1] = peak[1];
+  assign pick[2] = peak[2] & ~(peak[0] & ~later_middle);
 
   always_comb begin
-    best_power = '0;
-    best_value = '0;
-    for (int p = 0; p < 4; p++) begin
-      best_power = best_power | (power_wait[p] & {32{win[p]}});
-      best_value = best_value | (value_wait[p] & {32{win[p]}});
+    pick_power = '0;
+    pick_value = '0;
+    for (int p = 0; p < 3; p++) begin
+      pick_power = pick_power | (power[p] & {32{pick[p]}});
+      pick_value = pick_value | (value[p] & {32{pick[p]}});
     end
   end
+
+  // Register the first three phases' best and the last phase
+  cfr_clock_gate u_best_data_gate (
+    .clk        (clk),
+    .enable     (bank_enable),
+    .test_enable(scan_en),
+    .gated_clk  (best_data_clk)
+  );
+
+  always_ff @(posedge best_data_clk) begin
+    best_valid <= rst ? '0 : |peak;
+    best_phase <= rst ? '0 : {pick[2], pick[1]};
+    best_power <= rst ? '0 : pick_power;
+  end
+
+  cfr_clock_gate u_best_value_gate (
+    .clk        (clk),
+    .enable     (bank_enable),
+    .test_enable(scan_en),
+    .gated_clk  (best_value_clk)
+  );
+
+  always_ff @(posedge best_value_clk) begin
+    best_value <= rst ? '0 : pick_value;
+  end
+
+  cfr_clock_gate u_last_data_gate (
+    .clk        (clk),
+    .enable     (bank_enable),
+    .test_enable(scan_en),
+    .gated_clk  (last_data_clk)
+  );
+
+  always_ff @(posedge last_data_clk) begin
+    last_rises <= rst ? '0 : ~falling[3];
+    last_power <= rst ? '0 : power[3];
+  end
+
+  cfr_clock_gate u_last_value_gate (
+    .clk        (clk),
+    .enable     (bank_enable),
+    .test_enable(scan_en),
+    .gated_clk  (last_value_clk)
+  );
+
+  always_ff @(posedge last_value_clk) begin
+    last_value <= rst ? '0 : value[3];
+  end
+
+  // Settle the last phase against the next sample and test the winner against the threshold
+  // The largest local maximum is above the threshold whenever any maximum is, so the winner alone is tested.
+  assign last_above = last_power > threshold_squared;
+  assign best_above = best_power > threshold_squared;
+  assign take_last = last_rises & boundary_falls & (~best_valid | (last_power > best_power));
+  assign winner_power = take_last ? last_power : best_power;
+  assign winner_valid = take_last ? last_above : best_valid & best_above;
 
   // Register the newer slot
   cfr_clock_gate u_newer_data_gate (
@@ -225,8 +290,8 @@ module cfr_fine_detect (
   );
 
   always_ff @(posedge newer_data_clk) begin
-    newer_power <= rst ? '0 : best_power;
-    newer_value <= rst ? '0 : best_value;
+    newer_power <= rst ? '0 : winner_power;
+    newer_value <= rst ? '0 : (take_last ? last_value : best_value);
   end
 
   cfr_clock_gate u_newer_tag_gate (
@@ -237,14 +302,16 @@ module cfr_fine_detect (
   );
 
   always_ff @(posedge newer_tag_clk) begin
-    newer_valid <= rst ? '0 : |candidate;
-    newer_phase <= rst ? '0 : {win[3] | win[2], win[3] | win[1]};
+    newer_valid <= rst ? '0 : winner_valid;
+    newer_phase <= rst ? '0 : (take_last ? 2'd3 : best_phase);
     newer_threshold <= rst ? '0 : threshold;
     newer_count <= rst ? '0 : newer_count + 8'd1;
-    boundary_falls <= rst ? '0 : boundary_falls_next;
   end
 
-  // Move the newer slot into the older slot
+  // Move the newer slot into the older slot, cleared without a candidate
+  // An empty slot holds zeros so that a report without a candidate carries zero power, sample and phase.
+  assign keep = ~rst & newer_valid;
+
   cfr_clock_gate u_older_data_gate (
     .clk        (clk),
     .enable     (bank_enable),
@@ -253,8 +320,8 @@ module cfr_fine_detect (
   );
 
   always_ff @(posedge older_data_clk) begin
-    older_power <= rst ? '0 : newer_power;
-    older_value <= rst ? '0 : newer_value;
+    older_power <= keep ? newer_power : '0;
+    older_value <= keep ? newer_value : '0;
   end
 
   cfr_clock_gate u_older_tag_gate (
@@ -266,7 +333,7 @@ module cfr_fine_detect (
 
   always_ff @(posedge older_tag_clk) begin
     older_valid <= rst ? '0 : newer_valid;
-    older_phase <= rst ? '0 : newer_phase;
+    older_phase <= keep ? newer_phase : '0;
     older_threshold <= rst ? '0 : newer_threshold;
   end
 

@@ -9,67 +9,86 @@ module cfr_interp (
 );
 
   // The quarter and three-quarter filters mirror each other and the half filter is symmetric, so the taps are
-  // paired around the centre. Twice the quarter point is then EVEN*sum + ODD*difference, and twice the
-  // three-quarter point EVEN*sum - ODD*difference, with difference = older tap - newer tap of the pair.
-  localparam int TAPS = 8;
+  // paired around the centre (pair j holds taps j and 7 - j). Twice the quarter point is then EVEN*sum + ODD*difference,
+  // and twice the three-quarter point EVEN*sum - ODD*difference, with difference = older tap - newer tap of the pair.
+  localparam int TAPS = 7;
   localparam int PAIRS = 4;
   localparam int signed EVEN [PAIRS] = '{-269, 1261, -3838, 19230};
   localparam int signed ODD [PAIRS] = '{-137, 379, -1010, 10054};
   localparam int signed HALF [PAIRS] = '{-174, 862, -2606, 10110};
+  localparam int EVEN_WIDTH = 32;
+  localparam int ODD_WIDTH = 31;
+  localparam int HALF_WIDTH = 31;
 
-  logic                  bank_enable;
-  logic [TAPS-2:0][31:0] tap;
-  logic signed [15:0]    window [2][TAPS];
-  logic signed [16:0]    pair_sum [2][PAIRS];
-  logic signed [16:0]    pair_difference [2][PAIRS];
-  logic [2:0][1:0][31:0] inner;
-  logic [2:0][1:0][31:0] partial;
-  logic signed [31:0]    inner_next [2][3];
-  logic signed [31:0]    inner_value [2][3];
-  logic signed [31:0]    partial_next [2][3];
-  logic signed [31:0]    partial_value [2][3];
-  logic signed [31:0]    even_next [2];
-  logic signed [31:0]    odd_next [2];
-  logic signed [31:0]    middle_next [2];
-  logic [1:0][31:0]      even;
-  logic [1:0][30:0]      odd;
-  logic [1:0][30:0]      middle;
-  logic signed [31:0]    even_value [2];
-  logic signed [30:0]    odd_value [2];
-  logic signed [31:0]    quarter_total [2];
-  logic signed [31:0]    three_quarter_total [2];
-  logic [16:0]           quotient [3][2];
-  logic                  tie [3][2];
-  logic [16:0]           rounded [3][2];
-  logic [15:0]           limited [3][2];
-  logic [2:0][31:0]      point;
-  logic                  even_clk;
-  logic                  odd_clk;
-  logic                  middle_clk;
-
-  // Multiply by a constant through its non-adjacent signed digits
-  function automatic logic signed [31:0] scale(input logic signed [16:0] value, input int coefficient);
+  // Signed digits of a constant product
+  // Every digit adds its operand with the sign bit inverted, which reads the operand as unsigned plus a fixed
+  // offset. The offsets of all digits are collected into one constant, so no operand is sign extended.
+  function automatic logic [31:0] product(input logic [16:0] value, input int width, input int coefficient);
     int rest;
-    logic signed [31:0] total;
+    logic [16:0] operand;
+    logic [31:0] total;
     rest = coefficient;
     total = '0;
-    for (int k = 0; k < 16; k++) begin
-      if (rest[0] && rest[1]) begin
-        total = total - (32'(value) <<< k);
-        rest = rest + 1;
-      end else if (rest[0]) begin
-        total = total + (32'(value) <<< k);
-        rest = rest - 1;
+    for (int k = 0; k < 17; k++) begin
+      if (rest[0]) begin
+        operand = rest[1] ? ~value : value;
+        operand = (operand ^ (17'd1 << (width - 1))) & ((17'd1 << width) - 17'd1);
+        total = total + (32'(operand) << k);
+        rest = rest[1] ? rest + 1 : rest - 1;
       end
       rest = rest >>> 1;
     end
     return total;
   endfunction
 
+  // Offset constant of a product
+  function automatic logic [31:0] product_offset(input int width, input int coefficient);
+    int rest;
+    logic [31:0] total;
+    rest = coefficient;
+    total = '0;
+    for (int k = 0; k < 17; k++) begin
+      if (rest[0]) begin
+        total = total - (32'd1 << (width - 1 + k));
+        if (rest[1]) begin
+          total = total + (32'd1 << k);
+        end
+        rest = rest[1] ? rest + 1 : rest - 1;
+      end
+      rest = rest >>> 1;
+    end
+    return total;
+  endfunction
+
+  // Offset constants of the filter sums, with half an output step for rounding
+  localparam logic [31:0] EVEN_OFFSET = product_offset(17, EVEN[1]) + product_offset(17, EVEN[2]) + product_offset(17, EVEN[3]) + 32'd2 * product_offset(16, EVEN[0]) + 32'd16384;
+  localparam logic [31:0] ODD_OFFSET = product_offset(17, ODD[1]) + product_offset(17, ODD[2]) + product_offset(17, ODD[3]) + product_offset(16, ODD[0]) + product_offset(16, -ODD[0]);
+  localparam logic [31:0] HALF_OFFSET = product_offset(17, HALF[1]) + product_offset(17, HALF[2]) + product_offset(17, HALF[3]) + 32'd2 * product_offset(16, HALF[0]) + 32'd8192;
+
+  logic                        bank_enable;
+  logic [TAPS-1:0][31:0]       tap;
+  logic [PAIRS-1:1][1:0][16:0] pair_sum;
+  logic [PAIRS-1:1][1:0][16:0] pair_difference;
+  logic [31:0]                 even_next [2];
+  logic [31:0]                 odd_next [2];
+  logic [31:0]                 middle_next [2];
+  logic [1:0][EVEN_WIDTH-1:0]  even;
+  logic [1:0][ODD_WIDTH-1:0]   odd;
+  logic [1:0][HALF_WIDTH-1:0]  middle;
+  logic [31:0]                 total [3][2];
+  logic [16:0]                 quotient [3][2];
+  logic                        tie [3][2];
+  logic [16:0]                 rounded [3][2];
+  logic [15:0]                 limited [3][2];
+  logic [2:0][31:0]            point;
+  logic                        even_clk;
+  logic                        odd_clk;
+  logic                        middle_clk;
+
   assign bank_enable = en | rst;
 
   // Shift the sample line
-  for (genvar k = 0; k < TAPS-1; k++) begin : g_tap
+  for (genvar k = 0; k < TAPS; k++) begin : g_tap
     logic tap_clk;
 
     cfr_clock_gate u_tap_gate (
@@ -90,85 +109,59 @@ module cfr_interp (
     end
   end
 
-  // Order the window oldest first, newest sample straight from the input
-  for (genvar c = 0; c < 2; c++) begin : g_window
-    for (genvar j = 0; j < TAPS-1; j++) begin : g_old
-      assign window[c][j] = tap[TAPS-2-j][16*c +: 16];
+  // Pair the inner six taps one step ahead
+  // The newest tap of the outer pair arrives only in the step that completes the sums, so that pair is never
+  // formed. Its two taps are multiplied separately, the newer one straight from the input.
+  for (genvar j = 1; j < PAIRS; j++) begin : g_pair
+    logic [1:0][15:0] older;
+    logic [1:0][15:0] newer;
+    logic             sum_clk;
+    logic             difference_clk;
+
+    for (genvar c = 0; c < 2; c++) begin : g_component
+      assign older[c] = tap[5-j][16*c +: 16];
+      if (j == 1) begin : g_input
+        assign newer[c] = in_sample[16*c +: 16];
+      end else begin : g_line
+        assign newer[c] = tap[j-2][16*c +: 16];
+      end
     end
-    assign window[c][TAPS-1] = in_sample[16*c +: 16];
-  end
 
-  // Pair the taps as the samples arrive
-  // Each pair is formed as soon as both of its samples are in, so the sums build up along the line and the
-  // newest sample only meets the outer pair.
-  for (genvar c = 0; c < 2; c++) begin : g_pair
-    assign pair_sum[c][3] = 17'(window[c][5]) + 17'(window[c][6]);
-    assign pair_difference[c][3] = 17'(window[c][5]) - 17'(window[c][6]);
-    assign pair_sum[c][2] = 17'(window[c][4]) + 17'(window[c][TAPS-1]);
-    assign pair_difference[c][2] = 17'(window[c][4]) - 17'(window[c][TAPS-1]);
-    assign pair_sum[c][1] = 17'(window[c][2]) + 17'(window[c][TAPS-1]);
-    assign pair_difference[c][1] = 17'(window[c][2]) - 17'(window[c][TAPS-1]);
-    assign pair_sum[c][0] = 17'(window[c][0]) + 17'(window[c][TAPS-1]);
-    assign pair_difference[c][0] = 17'(window[c][0]) - 17'(window[c][TAPS-1]);
-  end
-
-  // Sum the two inner pairs
-  for (genvar c = 0; c < 2; c++) begin : g_inner
-    assign inner_next[c][0] = scale(pair_sum[c][3], EVEN[3]) + scale(pair_sum[c][2], EVEN[2]);
-    assign inner_next[c][1] = scale(pair_difference[c][3], ODD[3]) + scale(pair_difference[c][2], ODD[2]);
-    assign inner_next[c][2] = scale(pair_sum[c][3], HALF[3]) + scale(pair_sum[c][2], HALF[2]);
-  end
-
-  for (genvar t = 0; t < 3; t++) begin : g_inner_bank
-    logic inner_clk;
-
-    cfr_clock_gate u_inner_gate (
+    cfr_clock_gate u_sum_gate (
       .clk        (clk),
       .enable     (bank_enable),
       .test_enable(scan_en),
-      .gated_clk  (inner_clk)
+      .gated_clk  (sum_clk)
     );
 
-    always_ff @(posedge inner_clk) begin
-      inner[t][0] <= rst ? '0 : inner_next[0][t];
-      inner[t][1] <= rst ? '0 : inner_next[1][t];
+    always_ff @(posedge sum_clk) begin
+      pair_sum[j][0] <= rst ? '0 : 17'($signed(older[0])) + 17'($signed(newer[0]));
+      pair_sum[j][1] <= rst ? '0 : 17'($signed(older[1])) + 17'($signed(newer[1]));
     end
-  end
 
-  // Add the next pair out
-  for (genvar c = 0; c < 2; c++) begin : g_partial
-    assign inner_value[c][0] = inner[0][c];
-    assign inner_value[c][1] = inner[1][c];
-    assign inner_value[c][2] = inner[2][c];
-    assign partial_next[c][0] = inner_value[c][0] + scale(pair_sum[c][1], EVEN[1]);
-    assign partial_next[c][1] = inner_value[c][1] + scale(pair_difference[c][1], ODD[1]);
-    assign partial_next[c][2] = inner_value[c][2] + scale(pair_sum[c][1], HALF[1]);
-  end
-
-  for (genvar t = 0; t < 3; t++) begin : g_partial_bank
-    logic partial_clk;
-
-    cfr_clock_gate u_partial_gate (
+    cfr_clock_gate u_difference_gate (
       .clk        (clk),
       .enable     (bank_enable),
       .test_enable(scan_en),
-      .gated_clk  (partial_clk)
+      .gated_clk  (difference_clk)
     );
 
-    always_ff @(posedge partial_clk) begin
-      partial[t][0] <= rst ? '0 : partial_next[0][t];
-      partial[t][1] <= rst ? '0 : partial_next[1][t];
+    always_ff @(posedge difference_clk) begin
+      pair_difference[j][0] <= rst ? '0 : 17'($signed(older[0])) - 17'($signed(newer[0]));
+      pair_difference[j][1] <= rst ? '0 : 17'($signed(older[1])) - 17'($signed(newer[1]));
     end
   end
 
-  // Add the outer pair, with half an output step for rounding
+  // Sum the inner pairs and the outer taps
   for (genvar c = 0; c < 2; c++) begin : g_filter
-    assign partial_value[c][0] = partial[0][c];
-    assign partial_value[c][1] = partial[1][c];
-    assign partial_value[c][2] = partial[2][c];
-    assign even_next[c] = partial_value[c][0] + scale(pair_sum[c][0], EVEN[0]) + 32'sd16384;
-    assign odd_next[c] = partial_value[c][1] + scale(pair_difference[c][0], ODD[0]);
-    assign middle_next[c] = partial_value[c][2] + scale(pair_sum[c][0], HALF[0]) + 32'sd8192;
+    logic [16:0] oldest;
+    logic [16:0] newest;
+
+    assign oldest = 17'(tap[TAPS-1][16*c +: 16]);
+    assign newest = 17'(in_sample[16*c +: 16]);
+    assign even_next[c] = product(pair_sum[1][c], 17, EVEN[1]) + product(pair_sum[2][c], 17, EVEN[2]) + product(pair_sum[3][c], 17, EVEN[3]) + product(oldest, 16, EVEN[0]) + product(newest, 16, EVEN[0]) + EVEN_OFFSET;
+    assign odd_next[c] = product(pair_difference[1][c], 17, ODD[1]) + product(pair_difference[2][c], 17, ODD[2]) + product(pair_difference[3][c], 17, ODD[3]) + product(oldest, 16, ODD[0]) + product(newest, 16, -ODD[0]) + ODD_OFFSET;
+    assign middle_next[c] = product(pair_sum[1][c], 17, HALF[1]) + product(pair_sum[2][c], 17, HALF[2]) + product(pair_sum[3][c], 17, HALF[3]) + product(oldest, 16, HALF[0]) + product(newest, 16, HALF[0]) + HALF_OFFSET;
   end
 
   cfr_clock_gate u_even_gate (
@@ -179,8 +172,8 @@ module cfr_interp (
   );
 
   always_ff @(posedge even_clk) begin
-    even[0] <= rst ? '0 : even_next[0];
-    even[1] <= rst ? '0 : even_next[1];
+    even[0] <= rst ? '0 : even_next[0][EVEN_WIDTH-1:0];
+    even[1] <= rst ? '0 : even_next[1][EVEN_WIDTH-1:0];
   end
 
   cfr_clock_gate u_odd_gate (
@@ -191,8 +184,8 @@ module cfr_interp (
   );
 
   always_ff @(posedge odd_clk) begin
-    odd[0] <= rst ? '0 : odd_next[0][30:0];
-    odd[1] <= rst ? '0 : odd_next[1][30:0];
+    odd[0] <= rst ? '0 : odd_next[0][ODD_WIDTH-1:0];
+    odd[1] <= rst ? '0 : odd_next[1][ODD_WIDTH-1:0];
   end
 
   cfr_clock_gate u_middle_gate (
@@ -203,22 +196,21 @@ module cfr_interp (
   );
 
   always_ff @(posedge middle_clk) begin
-    middle[0] <= rst ? '0 : middle_next[0][30:0];
-    middle[1] <= rst ? '0 : middle_next[1][30:0];
+    middle[0] <= rst ? '0 : middle_next[0][HALF_WIDTH-1:0];
+    middle[1] <= rst ? '0 : middle_next[1][HALF_WIDTH-1:0];
   end
 
-  // Split the three phases into quotient and tie flag
-  for (genvar c = 0; c < 2; c++) begin : g_split
-    assign even_value[c] = even[c];
-    assign odd_value[c] = odd[c];
-    assign quarter_total[c] = even_value[c] + odd_value[c];
-    assign three_quarter_total[c] = even_value[c] - odd_value[c];
-    assign quotient[0][c] = quarter_total[c][31:15];
-    assign tie[0][c] = quarter_total[c][14:1] == 14'd0;
-    assign quotient[1][c] = middle[c][30:14];
-    assign tie[1][c] = middle[c][13:0] == 14'd0;
-    assign quotient[2][c] = three_quarter_total[c][31:15];
-    assign tie[2][c] = three_quarter_total[c][14:1] == 14'd0;
+  // Combine the sum and difference filters and split each phase into quotient and tie flag
+  for (genvar c = 0; c < 2; c++) begin : g_total
+    assign total[0][c] = even[c] + 32'($signed(odd[c]));
+    assign total[1][c] = 32'(middle[c]);
+    assign total[2][c] = even[c] - 32'($signed(odd[c]));
+    assign quotient[0][c] = total[0][c][31:15];
+    assign tie[0][c] = total[0][c][14:0] == 15'd0;
+    assign quotient[1][c] = total[1][c][30:14];
+    assign tie[1][c] = total[1][c][13:0] == 14'd0;
+    assign quotient[2][c] = total[2][c][31:15];
+    assign tie[2][c] = total[2][c][14:0] == 15'd0;
   end
 
   // Round ties to even and saturate

@@ -6,7 +6,7 @@ module cfr_tb;
 
   // Specification constants
   // The first sample after a core reset is captured this many clk edges after the first edge that samples rst_n high.
-  localparam int LATENCY_SAMPLES = 202;
+  localparam int LATENCY_SAMPLES = 206;
   localparam int FIRST_ACCEPT_CYCLES = 2;
   localparam int MIN_RESET_CYCLES = 2;
   localparam int EPOCH_SWITCH_CYCLE = FIRST_ACCEPT_CYCLES > 2 ? 2 : FIRST_ACCEPT_CYCLES - 1;
