@@ -23,7 +23,7 @@ CORE_READY_CYCLES = 64
 # Steps around a pulse's start and end where the status busy bit is not compared
 STATUS_MARGIN = 8
 
-FINE_ALLOCATORS = 3
+FINE_ALLOCATORS = 2
 COARSE_ALLOCATORS = 2
 COARSE_TAPS = 256
 COARSE_CENTRE = 128

@@ -1,6 +1,6 @@
 // Crest factor reduction engine
 module cfr #(
-  parameter int FINE_ALLOCATORS = 3
+  parameter int FINE_ALLOCATORS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
