@@ -2,14 +2,14 @@
 rudderfish-cfr design review
 ============================
 
-Before design work began, the architecture was reviewed against the requirements by engineers who had no part in
-it. They worked concrete cases through the architecture step by step and recomputed its budgets, and they reported only
-faults that they could show with a failing case. Each fault below is fixed in the Specification, and each names the
-testbench run or sign-off check that must show the fix. DR-15 to DR-17 were found on a second reading of the
-specification.
+Before design work began, the architecture was checked against the requirements by working concrete cases through it
+step by step and recomputing its budgets. Only faults that could be shown with a failing case are recorded. Each
+fault below is fixed in the Specification and names the testbench run or sign-off check that must show the fix.
+DR-15 to DR-17 were found on a second pass through the specification.
 
 A fault is serious when it would give a wrong output, a hang, a lost access, a missed requirement or a sign-off check
-that cannot pass, and minor otherwise. A row stays open until its run or check has shown the fix.
+that cannot pass, and minor otherwise. A row stays open until its run or check has shown the fix. The testbench runs
+were made at commit 7569994, where all eleven pass. The layout and timing runs are still pending.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ that cannot pass, and minor otherwise. A row stays open until its run or check h
      - Each report carries its slot, and a pulse started from the older slot begins one sample earlier. The fine
        alignment grows by one sample.
      - ``dr1_adjacent_fine_peaks``, bit for bit against the model
-     - open
+     - passes (bench, commit 7569994)
    * - DR-2
      - serious
      - All fine allocators are busy when peak P is first reported, so it is dropped. One allocator frees before the
@@ -37,14 +37,14 @@ that cannot pass, and minor otherwise. A row stays open until its run or check h
      - The assignment keeps the previous report's position and outcome. A repeat of a dropped report is dropped again
        and not counted.
      - ``dr2_fine_allocators_busy``, output and counters against the model
-     - open
+     - passes (bench, commit 7569994)
    * - DR-3
      - serious
      - Peaks at n - 8 and n - 4 hold both coarse allocators, and a peak of -0.98 at n is dropped. The sidelobe of the
        n - 4 pulse takes the coarse result to -1.12, which wraps to +0.88 in the 16-bit fine delay line.
      - The coarse combine saturates to Q1.15, in the RTL and in the model.
      - ``dr3_full_scale_overlap``
-     - open
+     - passes (bench, commit 7569994)
    * - DR-4
      - serious
      - ``rst_n`` falls while coarse allocator 0 is at tap 100. Samples are dropped in reset, so the gated banks get no
@@ -52,14 +52,15 @@ that cannot pass, and minor otherwise. A row stays open until its run or check h
      - Each clock gate is opened while its local reset is asserted. The Specification states the minimum reset
        length.
      - ``core_reset_mid_pulse``, ``reset_sweep``, four-state simulation after reset
-     - open
+       (``scripts/check_reset_xprop.sh``)
+     - passes (bench, commit 7569994)
    * - DR-5
      - serious
      - The core is busy with table read A when a fabric reset drops the request. Write B starts after the reset, and
        the core's acknowledge of A is taken as B's. B is never performed, or a read returns A's data.
      - The core watches the request while busy. An access whose request falls runs to its end without an acknowledge.
      - ``fabric_reset_table_read``, with a write in the first cycle after the reset, read back
-     - open
+     - passes (bench, commit 7569994)
    * - DR-6
      - serious
      - A core reset of two cycles falls between two ``hclk`` edges while a request waits. The core forgets that it saw
@@ -67,7 +68,7 @@ that cannot pass, and minor otherwise. A row stays open until its run or check h
      - The core's ready state crosses to ``hclk`` as a level. While it is low, accesses and any waiting request end
        with ERROR, and it rises only after the request has fallen.
      - ``core_reset_short_access``, ERROR and then a successful access
-     - open
+     - passes (bench, commit 7569994)
    * - DR-7
      - serious
      - Held at 0 in ``func`` and 1 in ``shift``, ``scan_en`` has one value in each mode. Its fall at the end of shift to
@@ -79,8 +80,7 @@ that cannot pass, and minor otherwise. A row stays open until its run or check h
      - serious
      - The band from 140 to 200 um held about 19,400 cells (2,790 um²) in 3,700 um² beside the fine delay line, 75%
        full against an average of 48%.
-     - The bands are sized by cell area (0, 22, 60, 110, 198 and 272 um), and the fine assignment sits beside the fine
-       tables.
+     - The bands are sized from the synthesized cell area, and the fine assignment sits beside the fine tables.
      - placement run with its congestion map and layout picture, floorplan check
      - open
    * - DR-9
@@ -89,14 +89,14 @@ that cannot pass, and minor otherwise. A row stays open until its run or check h
        T = 0.9.
      - The threshold travels down the pipeline with each peak.
      - ``dr9_threshold_mid_peak``
-     - open
+     - passes (bench, commit 7569994)
    * - DR-10
      - minor
      - BYPASS is set while the stream is stopped. Pulses in flight do not finish, BYPASS_ACTIVE does not rise, and each
        table access is refused.
      - Setting BYPASS clears the allocators at once.
      - ``dr10_bypass_stopped``, then a table load
-     - open
+     - passes (bench, commit 7569994)
    * - DR-11
      - minor
      - The SRAM Liberty views are typical only. The kit's cells are 34% to 46% slower at SS, so the real clock-to-data
@@ -108,19 +108,19 @@ that cannot pass, and minor otherwise. A row stays open until its run or check h
      - minor
      - The local-maximum test of the fine phase 3 point needs the next sample's phase 0 point, which the fine budget
        did not count.
-     - The fine detection-to-subtraction path is 24 samples, and the total latency 202.
+     - The fine detection-to-subtraction path is 26 samples, and the total latency 206.
      - latency measured by the testbench in each run, ``workload`` first
-     - open
+     - passes (bench, commit 7569994)
    * - DR-13
      - minor
      - 272 x 68 um is the core, so with its margin the die is 274 x 70 um, which is not 4:1.
      - The die is 4:1, and the core is derived from it.
      - floorplan check of the outline
-     - open
+     - floorplan built 4:1, check pending
    * - DR-14
      - minor
-     - The SRAM inputs need about two hold buffers each at FF, about 740 in all, and they cannot be placed inside a
-       halo, which is a keep-out.
+     - The SRAM inputs need about two hold buffers each at FF, and they cannot be placed inside a halo, which is a
+       keep-out.
      - The channels just outside the halos are kept free for them.
      - sign-off hold at FF after clock tree synthesis, at the SRAM pins
      - open
@@ -132,7 +132,7 @@ that cannot pass, and minor otherwise. A row stays open until its run or check h
      - The coarse result is forced to 0 ahead of the interpolator and the fine delay line until sample 0 reaches the
        coarse combine. The output forcing stays for the fine delay line.
      - ``core_reset_mid_pulse``
-     - open
+     - passes (bench, commit 7569994)
    * - DR-16
      - serious
      - A reset on one side clears handshake data that the other side is about to capture. A fabric reset while the
@@ -141,7 +141,7 @@ that cannot pass, and minor otherwise. A row stays open until its run or check h
      - The payload and read-data registers have no reset. After a fabric reset the payload is held until the core must
        have seen the request fall.
      - ``reset_sweep``, ``fabric_reset_table_read``
-     - open
+     - passes (bench, commit 7569994)
    * - DR-17
      - serious
      - BYPASS is set while the stream is paused. The clear is synchronous, and the allocator clock gates are closed
@@ -150,6 +150,6 @@ that cannot pass, and minor otherwise. A row stays open until its run or check h
      - The bypass clear opens the allocator clock gates in the same way as a reset, and BYPASS_ACTIVE rises only after
        the clear has been clocked into all allocators.
      - ``dr10_bypass_stopped``
-     - open
+     - passes (bench, commit 7569994)
 
 The remaining testbench runs, ``workload`` and ``registers``, cover normal operation and the register map.

@@ -2,8 +2,6 @@
 rudderfish-cfr integration notes
 ================================
 
-.. |TBD-die| replace:: **[to be measured]**
-
 The ``cfr`` macro is placed eight times in a row on the transmit front-end chip, once per antenna path. Each instance
 takes its samples from the band combiner on its west side and passes them to the predistorter on its east side. The
 long north and south edges abut the neighbouring paths, so they carry no pins. The registers are reached from an
@@ -12,8 +10,10 @@ AHB-Lite bridge across the die.
 Pins and edges
 ==============
 
-All pins are on M4. The input stream, the AHB-Lite port, the clocks, the reset and scan are on the west edge, and the
-output stream is on the east edge.
+All pins are on M4. The input stream, the AHB-Lite port, the clocks, the resets and scan are on the west edge, and the
+output stream is on the east edge. Along the west edge, from south to north, the AHB-Lite port takes the lower 45% of
+the edge, the clocks, ``rst_n`` and scan the next 15%, and the input stream the upper 40%. Both streams are placed in
+bit order.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,8 @@ Both clocks must run while their resets are asserted, because the flops have syn
 Resets
 ======
 
-The two resets are independent, and the block needs no order between them.
+The two resets are independent. Apart from their overlap at power-up, described below, the block needs no order
+between them.
 
 * ``rst_n`` is the core reset from the radio's reset controller. It is asynchronous at the pin and synchronized
   inside. Hold it low for at least the minimum length given in the Specification, section Resets, with ``clk``
@@ -76,10 +77,13 @@ The two resets are independent, and the block needs no order between them.
 * ``ahb_hresetn`` is the AHB bus reset, synchronous to ``hclk`` and timed like the other AHB inputs. One ``hclk``
   edge with it low resets the fabric logic.
 
-At power-up, assert both. Either can be released first. After ``rst_n`` rises, register accesses end with ERROR until
-the core has recovered, so software should read ID until it ends OKAY before it programs the block. The block then
-runs in bypass with both thresholds at 0xFFFF. Software loads the pulse tables, writes the thresholds and clears
-CONTROL.BYPASS. The Interface, section Pulse tables, gives the order of these steps.
+At power-up, assert both, and hold ``ahb_hresetn`` low for at least three ``hclk`` edges while ``rst_n`` is low and
+``clk`` is running. No access may start before then, because the synchronizers of the register crossing have no reset
+and only become defined through the resets of both sides. Either reset can then be released first. After ``rst_n``
+rises, register accesses end with ERROR until the core has recovered, so software should read ID until it ends OKAY
+before it programs the block. The block then runs in bypass with both thresholds at 0xFFFF. Software loads the pulse
+tables, writes the thresholds and clears CONTROL.BYPASS. The Interface, section Pulse tables, gives the order of
+these steps.
 
 A core reset alone restarts the datapath and returns the registers to their reset values. The output then
 carries zeros for as many valid samples as the latency. A fabric reset alone leaves the datapath and its
@@ -88,10 +92,13 @@ settings running.
 Latency
 =======
 
-The figure handed to the top is the latency in valid samples measured by the testbench, which prints it as ``FIGURE
-latency_samples``. The specified value is 202 valid samples, constant for any valid pattern and within the limit of
-208. At the radio's sample rate of 983.04 Msps, 202 samples are 205.5 ns. The output's valid pattern repeats the
-input's pattern a fixed number of ``clk`` cycles later.
+The latency is 206 valid samples, constant for any valid pattern and within the limit of 208. At the radio's sample
+rate of 983.04 Msps, 206 samples are 209.6 ns. The output's valid pattern repeats the input's pattern a fixed number
+of ``clk`` cycles later.
+
+The figure handed to the top is the one that the testbench measures, which it prints as ``FIGURE latency_samples``.
+``scripts/report_latency.py`` reads it from the report of a sign-off run whose testbench passed, checks it against
+the limit, and writes it to ``build/cfr/handoff/latency.txt`` together with the run and the commit that it matches.
 
 Power
 =====
@@ -103,7 +110,7 @@ abstract.
 
 Static IR drop inside the block is held to 3% of the supply on each rail, measured from the M7 pins. The drop of the
 chip grid above the pins adds to it, so the chip's budget must allow for the block's 3%. The analysis takes the
-SRAMs at 10 mW in all (1.2 mW for each 256x32 macro and 2.0 mW for each two-port macro) and the logic at the activity
+SRAMs at 8.8 mW in all (1.2 mW for each 256x32 macro and 2.0 mW for each two-port macro) and the logic at the activity
 of the testbench's workload run.
 
 Hand-off views
@@ -152,7 +159,8 @@ SRAM model and are estimates.
 Measured results
 ================
 
-No figure below has been measured yet. The table is updated from the sign-off runs and the testbench.
+The testbench figures come from the sign-off run of the testbench at commit 7569994, in which all eleven runs pass.
+The die comes from the floorplan stage of the flow. The layout, timing and power checks are still pending.
 
 .. list-table::
    :header-rows: 1
@@ -162,35 +170,35 @@ No figure below has been measured yet. The table is updated from the sign-off ru
      - Target
      - Measured
    * - latency (valid samples)
-     - 202, limit 208
-     - not yet measured
+     - limit 208
+     - 206 in every run
    * - throughput in the workload (ppm)
      - 1,000,000
-     - not yet measured
+     - 1,000,000
    * - input duty in the workload (ppm)
      - at least 925,000
-     - not yet measured
-   * - setup at SS, ``clk`` and ``hclk``
-     - 941 ps and 2.5 ns
-     - not yet run
-   * - hold at SS and FF
-     - no violations
-     - not yet run
-   * - SRAM read paths at SS
-     - at least 90 ps of slack
-     - not yet run
-   * - static IR drop
-     - at most 3% per rail
-     - not yet run
+     - 925,074
    * - die
      - 4:1, 52% starting utilization
-     - |TBD-die|
+     - 276.48 x 69.12 um, 51.3%
+   * - setup at SS, ``clk`` and ``hclk``
+     - 941 ps and 2.5 ns
+     - pending
+   * - hold at SS and FF
+     - no violations
+     - pending
+   * - SRAM read paths at SS
+     - at least 90 ps of slack
+     - pending
+   * - static IR drop
+     - at most 3% per rail
+     - pending
    * - SLVT share of cells
      - at most 28%
-     - not yet run
+     - pending
    * - datapath register fanout after placement
      - at most 24 sinks
-     - not yet run
+     - pending
    * - DRC and LVS
      - no class of error beyond a stock block's
-     - not yet run
+     - pending

@@ -125,8 +125,8 @@ Ports
      -
      - scan chain outputs
 
-The top module has one parameter, ``FINE_ALLOCATORS`` (2 to 4, default 3). It sets the number of fine allocators and
-fine pulse tables, and software can read it from CONFIG.
+The top module has one parameter, ``FINE_ALLOCATORS`` (2 to 4). It sets the number of fine allocators and fine pulse
+tables, and software can read it from CONFIG. The block is built with its default of 2.
 
 Sample stream
 =============
@@ -158,10 +158,30 @@ The slave is a 32-bit AHB-Lite slave on ``hclk``. A transfer is accepted in its 
 state. Each accepted transfer is handled separately, so a burst is a series of single 32-bit accesses.
 
 Some errors are decided at once on the fabric side. Any other access crosses to the core through a four-phase
-handshake, and the slave holds ``ahb_hreadyout`` low, with ``ahb_hresp`` at 0, until the core answers. The number of
-these wait states depends on the phase of the two clocks and is not fixed, so a testbench must wait for
-``ahb_hreadyout`` rather than count cycles. Because the slave holds ``ahb_hreadyout`` low until an access has ended,
-two accesses never overlap, in the slave or in the core.
+handshake, and the slave holds ``ahb_hreadyout`` low, with ``ahb_hresp`` at 0, until the core answers. Because the
+slave holds ``ahb_hreadyout`` low until an access has ended, two accesses never overlap, in the slave or in the core.
+
+The number of wait states depends on the phase of the two clocks and is not fixed, so a testbench must wait for
+``ahb_hreadyout`` rather than count cycles. The table below gives the counts simulated at the nominal clock periods.
+A synchronizer flop that resolves late can add up to two wait states to an access that crosses. That case was not
+simulated.
+
+.. list-table:: Wait states
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Access
+     - Simulated
+     - With late resolution
+   * - register read or write
+     - 6
+     - up to 8
+   * - table read or write
+     - 9
+     - up to 11
+   * - ERROR decided by the core, before the two ERROR cycles
+     - 6
+     - up to 8
 
 Write data is taken from ``ahb_hwdata`` in the data phase. Read data is valid on ``ahb_hrdata`` in the cycle in which
 a read ends OKAY.
@@ -243,7 +263,7 @@ address not listed below is unmapped. Unlisted bits read 0, and writes to them a
    * - 0x0018
      - CONFIG
      - RO
-     - ``FINE_ALLOCATORS``
+     - 0x00000002
      - [2:0] number of fine allocators
    * - 0x0020
      - COARSE_PEAKS
@@ -281,7 +301,7 @@ address not listed below is unmapped. Unlisted bits read 0, and writes to them a
      - none
      - word {hQ, hI}, tap = (address >> 2) & 255
    * - 0x2000 + 0x400 * i to 0x23FC + 0x400 * i
-     - FINE_TABLEi, i < ``FINE_ALLOCATORS``
+     - FINE_TABLEi, i = 0, 1
      - RW in bypass
      - none
      - word {hQ, hI}, {phase, tap} = (address >> 2) & 255
@@ -292,21 +312,21 @@ CONTROL.BYPASS
    is already 1 changes nothing. The Specification, section Bypass, gives the effect on the sample sequence.
 
 STATUS.BYPASS_ACTIVE
-   Rises a fixed number of ``clk`` cycles after BYPASS is set, once the clear has reached all allocators. While it
-   is 1 the tables can be accessed. It falls in the same cycle as BYPASS.
+   Rises a fixed number of ``clk`` cycles after BYPASS is set, once the clear has reached all allocators
+   (Specification, section Bypass). While it is 1 the tables can be accessed. It falls in the same cycle as BYPASS.
 
 STATUS busy bits
    Bit 1 + i is 1 while coarse allocator i holds a pulse, and bit 4 + i is 1 while fine allocator i holds one. The
    steps at which a bit rises and falls, within a few samples of the pulse's start and end, are not specified, so
-   compare these bits only away from those points. Bits for fine allocators that do not exist read 0. With
-   BYPASS_ACTIVE at 1 all busy bits are 0.
+   compare these bits only away from those points. Bits 6 and 7 read 0, because only two fine allocators exist.
+   With BYPASS_ACTIVE at 1 all busy bits are 0.
 
 COARSE_THRESHOLD and FINE_THRESHOLD
    A sample or point is a peak candidate only when its squared magnitude exceeds T * T. The reset value 0xFFFF is
    above any sample, so no peak is found until you lower it. Bits [31:16] are ignored on write.
 
 CONFIG
-   Reads ``FINE_ALLOCATORS`` (3 in the default build).
+   Reads ``FINE_ALLOCATORS``, which is 2.
 
 Pulse tables
 ============

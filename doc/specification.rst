@@ -2,18 +2,6 @@
 rudderfish-cfr specification
 ============================
 
-.. |TBD-rst-min| replace:: **[to be measured]**
-.. |TBD-first-edge| replace:: **[to be measured]**
-.. |TBD-ready-delay| replace:: **[to be measured]**
-.. |TBD-bypass-cycles| replace:: **[to be measured]**
-.. |TBD-dc| replace:: **[to be measured]**
-.. |TBD-ac| replace:: **[to be measured]**
-.. |TBD-df| replace:: **[to be measured]**
-.. |TBD-af| replace:: **[to be measured]**
-.. |TBD-kc| replace:: **[to be measured]**
-.. |TBD-kf| replace:: **[to be measured]**
-.. |TBD-die| replace:: **[to be measured]**
-
 Design
 ======
 
@@ -21,7 +9,7 @@ The ``cfr`` block is a two-stage crest factor reduction engine for one transmit 
 takes complex baseband samples from the band combiner, subtracts a scaled cancellation pulse at each peak that
 exceeds a programmed threshold, and passes the result to the predistorter a constant number of valid samples later.
 The transmit front-end chip holds eight instances in a row, one per antenna path. Each instance is a flat hard macro
-in ASAP7 of about 50,000 cells and seven SRAMs, designed for 1.0625 GHz (941 ps) at the SS corner.
+in ASAP7 of about 56,000 cells and six SRAMs, designed for 1.0625 GHz (941 ps) at the SS corner.
 
 Samples enter on the west edge and leave on the east edge, and the units are placed in the order in which the data
 passes through them. The coarse stage finds local peaks of the input above the coarse threshold and cancels each
@@ -36,72 +24,75 @@ and it loads the pulse tables while the path is in bypass.
 
    * - Unit
      - Function
-     - Cells (estimate)
+     - Cells
    * - ``cfr_ingress``
-     - input register, sample-enable tree, output register and ``m_axis_tvalid``
-     - 1,500
+     - input register, sample-enable tree, egress and output registers, ``m_axis_tvalid``
+     - 510
    * - ``cfr_ahb_slave``
      - AHB-Lite protocol on ``hclk``, wait states while an access crosses
-     - 800
+     - 93
    * - ``cfr_cdc_handshake``
      - four-phase request and acknowledge between ``hclk`` and ``clk``
-     - 400
+     - 603
    * - ``cfr_regs``
      - register map, thresholds, bypass and its clear, counters
-     - 1,500
+     - 1,970
    * - ``cfr_table_loader``
      - table reads and writes while bypass is active
-     - 500
+     - 726
    * - ``cfr_coarse_detect``
      - squared magnitude, threshold and local-peak test
-     - 2,500
+     - 2,850
    * - ``cfr_rsqrt`` (coarse)
      - piecewise-linear reciprocal square root
-     - 1,500
+     - 1,348
    * - ``cfr_weight`` (coarse)
      - 12-bit complex weight
-     - 2,500
+     - 4,206
    * - ``cfr_coarse_assign``
      - gives a peak to a free coarse allocator or drops it
-     - 300
+     - 169
    * - ``cfr_delay_line`` (coarse)
      - alignment delay in a 128x64 two-port SRAM
-     - 600
+     - 525
    * - ``cfr_pulse_alloc`` (2 coarse)
      - tap counter, 256-tap table, complex multiply and rounding
-     - 3,500 each
+     - 3,980 each
    * - ``cfr_combine`` (coarse)
      - subtracts the coarse pulses and saturates
-     - 700
+     - 473
    * - ``cfr_interp``
      - 8-tap polyphase interpolator for the phases 1/4, 1/2 and 3/4
-     - 8,000
+     - 11,114
    * - ``cfr_fine_detect``
      - squared magnitudes of the four phases, local maxima, two-sample window
-     - 6,000
+     - 8,662
    * - ``cfr_rsqrt``, ``cfr_weight`` (fine)
      - fine weight
-     - 4,000
+     - 5,765
    * - ``cfr_delay_line`` (fine)
      - alignment delay in a 64x64 two-port SRAM
-     - 600
+     - 517
    * - ``cfr_fine_assign``
      - one-cycle assignment loop with merge and drop
-     - 800
+     - 338
    * - ``cfr_pulse_alloc`` (fine)
      - tap counter, 4 x 64-tap table, complex multiply and rounding
-     - 3,500 each
+     - 3,969 each
    * - ``cfr_combine`` (fine)
      - subtracts the fine pulses and saturates
-     - 700
+     - 473
 
-The wrappers ``cfr_sram_sp256x32``, ``cfr_sram_tp128x64``, ``cfr_sram_tp64x64``, ``cfr_clock_gate``, ``cfr_sync``
-and ``cfr_reset_sync`` contain all SRAM macros, clock gates and synchronizers.
+The cell counts are those of synthesis with two fine allocators, without buffers. The top level's own cells (the
+reset tree and the two zero-forcing counters) add about 150. The wrappers ``cfr_sram_sp256x32``,
+``cfr_sram_tp128x64``, ``cfr_sram_tp64x64``, ``cfr_clock_gate``, ``cfr_sync`` and ``cfr_reset_sync`` contain all SRAM
+macros, clock gates and synchronizers.
 
-The number of fine allocators is the parameter ``FINE_ALLOCATORS`` of ``cfr`` (2 to 4, default 3). It is the only top
-parameter. One allocator with its table is about 3,500 cells, and the value is chosen after the first synthesis to
-come nearest 50,000 cells. Throughput does not depend on it. It only sets how many fine peaks can be cancelled within
-one 64-sample pulse span.
+The number of fine allocators is the parameter ``FINE_ALLOCATORS`` of ``cfr`` (2 to 4, default 2). It is the only top
+parameter, and it was chosen from the first full synthesis to come nearest the target of 50,000 cells. That synthesis
+gave 60,777 cells with three fine allocators and 56,445 with two, so the block has two fine allocators and two fine
+tables. Throughput does not depend on the value. It only sets how many fine peaks can be cancelled within one
+64-sample pulse span.
 
 Sample numbering
 ----------------
@@ -379,8 +370,10 @@ sample for it.
 At step n the window holds sample n - 1 in the older slot and sample n in the newer slot, eight points in all. The
 report of step n is the candidate with the largest M among the window's candidates. On equal M the earlier point
 wins, which means the older slot first and then the lower phase. A window without a candidate gives no report. A
-report carries the position (sample n or n - 1 modulo 256, and the phase), the slot, the complex point value and the
-threshold T of that point.
+report carries the position, the slot, the complex point value and the threshold T of that point. The position is
+a sample count modulo 256 with the phase. The count is not the sample number: a sample that enters the newer slot at
+the k-th step after a core reset carries k mod 256. Only the equality of two positions matters to the assignment
+rules, so the offset has no effect on the result.
 
 A peak is normally reported twice, from the newer slot and then from the older slot at the next step. It is reported
 first from the older slot when a larger neighbour in the newer slot hid it the step before.
@@ -391,8 +384,8 @@ the sample and the point's T. The report's fields travel alongside (parameter ``
 Fine allocation
 ---------------
 
-There are ``FINE_ALLOCATORS`` fine allocators. Each owns one fine table that holds the 64-tap pulse at four fractional
-phases, addressed as {phase[1:0], tap[5:0]}. An allocator holding position (m, phi) with weight w adds ``p(w,
+There are two fine allocators (``FINE_ALLOCATORS``). Each owns one fine table that holds the 64-tap pulse at four
+fractional phases, addressed as {phase[1:0], tap[5:0]}. An allocator holding position (m, phi) with weight w adds ``p(w,
 f[phi*64 + k])`` to the subtraction for y[m - 32 + k], for k = 0 to 63. For a report at sample m' it is busy while
 m' < m + 64 and free when m' >= m + 64, or when it is idle. Positions are compared modulo 256. An allocator's record
 expires 64 steps after it starts, which also keeps the modulo distance from wrapping.
@@ -442,10 +435,11 @@ samples are flowing. The clear is a level that registers distribute to the alloc
 gates in the same way as a reset. This matters when the stream is stopped, because the allocator banks then receive
 no clock edges, and a synchronous clear could not reach them otherwise (Design review, DR-10 and DR-17).
 
-BYPASS_ACTIVE rises |TBD-bypass-cycles| clk cycles after the write that sets BYPASS, once the clear has been clocked
-into all allocators. From then on the table loader owns the pulse tables (two coarse and ``FINE_ALLOCATORS`` fine).
-Writing 1 again while BYPASS is 1 changes nothing. Clearing BYPASS drops BYPASS_ACTIVE in the same cycle and returns
-the tables to the allocators at once. The output carries the transient of any pulses that the clear cut short.
+BYPASS_ACTIVE rises at the third rising edge of ``clk`` after the edge at which the write sets BYPASS, once the clear
+has been clocked into all allocators. From then on the table loader owns the four pulse tables (two coarse and two
+fine). Writing 1 again while BYPASS is 1 changes nothing. Clearing BYPASS drops BYPASS_ACTIVE in the same cycle and
+returns the tables to the allocators at once. The output carries the transient of any pulses that the clear cut
+short.
 
 For a stream stopped after S when BYPASS is set, the effect in samples is as follows.
 
@@ -463,17 +457,17 @@ Core reset
 ----------
 
 ``rst_n`` is sampled by two flops in ``cfr_reset_sync`` and distributed by a tree of registers, so each unit has a
-local synchronous reset. You must hold ``rst_n`` low for at least |TBD-rst-min| clk cycles with ``clk`` running.
+local synchronous reset. You must hold ``rst_n`` low for at least 2 ``clk`` cycles with ``clk`` running, so that it
+is sampled low at one rising edge at least.
 Every clock gate is opened while its local reset is asserted, because a synchronous reset cannot reach a register bank
 whose clock is stopped (Design review, DR-4). At power-up this also clears banks that would otherwise stay unknown.
 
 A core reset alone returns all core registers to their reset values. BYPASS is 1, both thresholds are 0xFFFF, the
 counters are 0, the allocators are idle and the pipeline registers are 0. The core half of the handshake is reset
-as described below. Samples presented while the core is in reset are dropped, and ``m_axis_tvalid`` is 0. Count the
-rising edges of ``clk`` from the first one at which ``rst_n`` is sampled high as edge 1. Sample 0 is the sample
-presented with ``s_axis_tvalid`` high at edge |TBD-first-edge|, and samples presented at earlier edges are dropped.
-This count assumes that ``rst_n`` rises clear of the clock edge, and a release that violates the synchronizer's setup
-time can move the first accepted edge one cycle later.
+as described below. Samples presented while the core is in reset are dropped, and ``m_axis_tvalid`` is 0. Let r be
+the first rising edge of ``clk`` at which ``rst_n`` is sampled high. Samples presented at edges r and r + 1 are
+dropped, and sample 0 is the first one presented with ``s_axis_tvalid`` high from edge r + 2 on. If ``rst_n`` rises
+within the synchronizer's setup and hold window, either that edge or the next one can be r.
 
 The SRAMs are not cleared. The pulse tables keep their contents, and the delay lines still hold samples from before
 the reset. To keep those samples out of the result, two points are forced to 0 (Design review, DR-4 and DR-15).
@@ -487,8 +481,10 @@ In model terms c[j] = 0 and y[j] = 0 for all j < 0, whatever the SRAMs hold, and
 reset are 0.
 
 The fabric logic is not affected by a core reset. The core performs no access while it is in reset, and the register
-port recovers when the core's ready level has crossed back to the fabric. An access accepted more than
-|TBD-ready-delay| ``hclk`` cycles after ``rst_n`` rises ends normally, provided no request was waiting at the reset.
+port recovers when the core's ready level has crossed back to the fabric. Ready rises at the first ``clk`` edge
+after the handshake's local reset has fallen at which the synchronized request is low, which is edge r + 4 at the
+earliest. The fabric sees it two ``hclk`` edges later, plus up to one ``hclk`` period for the phase of the two
+clocks. An access accepted before then ends with ERROR, and one accepted afterwards ends normally.
 
 Fabric reset
 ------------
@@ -497,6 +493,15 @@ Fabric reset
 ``ahb_hresetn`` low resets the AHB slave and the fabric half of the handshake. The datapath, its settings and the
 counters are not affected, and samples keep flowing. The first transfer accepted afterwards is one whose address phase
 falls on the first ``hclk`` edge at which ``ahb_hresetn`` is high.
+
+Power-up
+--------
+
+The acknowledge and ready synchronizers on the fabric side and the request synchronizer on the core side have no
+reset. They only become defined once the resets on both sides have cleared the levels they sample and those values
+have passed both flops. At power-up you must therefore hold ``ahb_hresetn`` low for at least three rising edges of
+``hclk`` while ``rst_n`` is low and ``clk`` is running, and start no access before then. A four-state simulation
+with both resets at their minimum length showed the fabric's synchronizer still unknown at the third ``hclk`` edge.
 
 Handshake across resets
 -----------------------
@@ -526,11 +531,13 @@ Latency
 =======
 
 Each enabled stage advances once per valid sample, so the latency is constant in valid samples whatever the valid
-pattern. Output number k after a core reset (counted from 0) carries y[k - L]. L is 202 valid samples, and the
-testbench measures it in each run against the limit of 208.
+pattern. Output number k after a core reset (counted from 0) carries y[k - L]. L is 206 valid samples against a
+limit of 208, and the testbench measures 206 in every run.
 
-The budget below gives the stage counts that add up to L. Stages can move between steps, but the total may not exceed
-208.
+The budget below gives the stage counts that add up to L. Steps are counted from the sample register at the leaves
+of the enable tree, which takes sample n at step n. The coarse combine delivers c[n] at step n + 146, the fine combine
+y[n] at step n + 204, and the output register y[n] at step n + 206. Stages can move between steps, but the total may
+not exceed 208.
 
 .. list-table:: Latency budget
    :header-rows: 1
@@ -538,16 +545,16 @@ The budget below gives the stage counts that add up to L. Stages can move betwee
 
    * - Part
      - Samples
-   * - ingress register
+   * - coarse alignment, half pulse (128) plus detection to subtraction (18)
+     - 146
+   * - fine alignment, half pulse (32) plus detection to subtraction (26)
+     - 58
+   * - egress register
      - 1
-   * - coarse alignment, half pulse (128) plus detection to subtraction (16)
-     - 144
-   * - fine alignment, half pulse (32) plus detection to subtraction (24)
-     - 56
    * - output register
      - 1
    * - total
-     - 202
+     - 206
 
 .. list-table:: Detection to subtraction
    :header-rows: 1
@@ -578,8 +585,8 @@ The budget below gives the stage counts that add up to L. Stages can move betwee
      - 3
      - 3
    * - weight
-     - 2
-     - 2
+     - 4
+     - 4
    * - assignment
      - 1
      - 1
@@ -599,10 +606,12 @@ The budget below gives the stage counts that add up to L. Stages can move betwee
      -
      - 1
    * - total
-     - 16
-     - 24
+     - 18
+     - 26
 
-The free-running registers of the enable tree and of the reset tree cost clock cycles but no samples.
+The free-running registers of the enable tree and of the reset tree cost clock cycles but no samples. The coarse
+delay line holds 145 samples and the fine one 57, so that each combine receives its sample in the step before it
+delivers it. After a core reset the coarse result is forced to 0 for 146 steps and the output for 206.
 
 The pipeline constants that place register effects on the sample sequence are fixed by the RTL.
 
@@ -615,22 +624,22 @@ The pipeline constants that place register effects on the sample sequence are fi
      - Value (steps)
    * - DC
      - sample n is compared with the coarse threshold at step n + DC
-     - |TBD-dc|
+     - 3
    * - AC
      - coarse peak n is assigned at step n + AC
-     - |TBD-ac|
+     - 12
    * - DF
      - the points of sample n are compared with the fine threshold at step n + DF
-     - |TBD-df|
+     - 156
    * - AF
      - the report of the window (n - 1, n) is assigned at step n + AF
-     - |TBD-af|
+     - 165
    * - KC
      - with the stream stopped after S, c[j] has left the coarse combine for j <= S - KC
-     - |TBD-kc|
+     - 146
    * - KF
      - with the stream stopped after S, y[j] has left the fine combine for j <= S - KF
-     - |TBD-kf|
+     - 204
 
 Memories
 ========
@@ -649,7 +658,7 @@ Memories
      - ``cfr_sram_sp256x32``
      - 8.36 x 42.0
      - 256 taps
-   * - fine tables 0 to ``FINE_ALLOCATORS`` - 1
+   * - fine tables 0, 1
      - fakeram7_256x32
      - ``cfr_sram_sp256x32``
      - 8.36 x 42.0
@@ -730,58 +739,62 @@ cycle (Design review, DR-7).
 Floorplan
 =========
 
-The die is a 4:1 rectangle with the long side east to west, because the block sits in a row of eight paths. The core
-is derived from the die with a margin of 1.08 um (four rows) on each side. The die is fixed at RTL freeze.
+The die is a 4:1 rectangle with the long side east to west, because the block sits in a row of eight paths. The
+floorplan script derives it from the synthesized area, and the core lies inside it with a margin of 1.08 um (four
+rows) on each side. The die is fixed at RTL freeze.
 
-The units are placed west to east in data-flow order, in bands sized by cell area so that each band is near the
-average density. The first cut below uses the estimated cell counts at 0.144 um² per cell, and it is recomputed from
-the first synthesis.
+The units are placed west to east in data-flow order, in five bands. Each band is a placement region over the full
+core height, less the macro keep-outs in it and a spine along the block. The band widths are set from the synthesized
+cell area (buffers left out) so that every band is filled to the same utilization of its free area, which comes to
+50.0%.
 
-.. list-table:: Bands (core x coordinate, first cut)
+.. list-table:: Bands (die x coordinate)
    :header-rows: 1
-   :widths: 14 50 12 12 12
+   :widths: 16 56 14 14
 
    * - x (um)
      - Contents
      - Cells
      - Macros
-     - Cell density
-   * - 0 to 22
-     - pins, ingress, AHB slave, handshake, registers, table loader
-     - 4,700
+   * - 1.08 to 15.23
+     - reset synchronizer, AHB slave, handshake, registers, table loader
+     - 3,397
      - none
-     - 46%
-   * - 22 to 60
+   * - 15.23 to 59.67
      - coarse detector, reciprocal root, weight, assignment, coarse delay line
-     - 7,400
+     - 9,098
      - 1
-     - 47%
-   * - 60 to 110
+   * - 59.67 to 110.75
      - coarse tables 0 and 1 with their allocators between them, coarse combine
-     - 7,700
+     - 8,433
      - 2
-     - 42%
-   * - 110 to 198
+   * - 110.75 to 222.97
      - interpolator, fine detector, reciprocal root, weight, fine delay line
-     - 18,600
+     - 26,058
      - 1
-     - 48%
-   * - 198 to 272
-     - fine assignment, fine tables with their allocators, fine combine, output register
-     - 12,000
-     - 3
-     - 44%
+   * - 222.97 to 275.40
+     - fine assignment, fine tables 0 and 1 with their allocators between them, fine combine
+     - 8,749
+     - 2
 
-Cell density is the cell area over the band's area less its macros. The average over the core is about 45%.
+The spine is a strip of eight rows (2.16 um) across the whole core, just above the tallest macro keep-out (y from
+44.28 to 46.44 um). It holds the cells that serve every band: the ingress with its input register at the west pins,
+its enable tree and its output register at the east pins, the reset tree and the two zero-forcing counters.
 
-The macros stand upright (R0 or MY) against the south core edge, with their M4 pins facing the logic that uses them.
-The fine tables sit beside the fine assignment, because the decision and its weight must reach all fine allocators
-and its table address in the next cycle. The table load bus runs east from the loader through pipeline registers.
-Each macro has a halo of 1.08 um, and a channel of 2.16 um just outside it is kept free of logic for the hold
-buffers at the SRAM inputs, because a halo is a keep-out (Design review, DR-14).
+All macros stand against the south core edge. Each delay line stands at the east end of its band in R0, with its pins
+facing west toward its own write and read registers. The pulse tables of a band stand in pairs that face each other
+across their two allocators. The western table of a pair is mirrored (MY) with its pins facing east, and the eastern
+one is in R0 with its pins facing west. The fine tables sit beside the fine assignment, because the decision and its
+weight must reach both fine allocators and their table address in the next cycle. The table load bus runs east from
+the loader through pipeline registers.
 
-All signal pins are on the west edge except the output stream, which is on the east edge. The north and south edges
-have no pins, because they abut the neighbouring paths. Signals are routed on M1 to M7.
+Each macro has a halo of 1.08 um on its three open sides. Beside its pins, a channel of 2.16 um is kept free of
+logic for the hold buffers at the SRAM inputs, because a halo is a keep-out (Design review, DR-14). Neither the halo
+nor the channel belongs to any placement region, so global placement puts no cell there.
+
+All signal pins are on M4, on the west edge except the output stream, which is on the east edge. The Integration
+notes, section Pins and edges, give their order. The north and south edges have no pins, because they abut the
+neighbouring paths. Signals are routed on M2 to M7.
 
 In the power grid, M1 and M2 follow the cell rows, and straps on M5 and M6 run over the logic. Straps on M7 are the
 block's power pins, on which the chip grid lands. A macro grid joins the SRAMs' M4 power pins to M5. Static IR drop
@@ -796,24 +809,23 @@ Sizes and margins
 Core and die
 ------------
 
-The seven macros cover 2,271 um² (five at 351.1 um², one at 280.9 um² and one at 234.1 um²). The cells are estimated
-at 7,200 um² for about 50,000 cells. At 52% utilization of the core, macros included, the core needs
+The six macros cover 1,919.5 um² (four at 351.1 um², one at 280.9 um² and one at 234.1 um²), and synthesis gives
+7,498.0 um² of cells. At 52% utilization of the core, macros included, the core needs
 
 .. code-block:: text
 
-   (7,200 + 2,271) / 0.52 = 18,213 um²
+   (7,498.0 + 1,919.5) / 0.52 = 18,110.6 um²
 
 With a die of height H and width 4H and a margin of 1.08 um, the core is (4H - 2.16) x (H - 2.16). Solving for
-18,213 um² gives H = 68.8 um. The core height is then rounded up to whole pairs of rows (0.54 um), so that the power
-rails start and end alike. The estimate gives a core of 274.32 x 66.96 um (248 rows) in a die of 276.48 x 69.12 um,
-at 51.6% utilization. The final die, computed the same way from the synthesized cell area by the floorplan script,
-is |TBD-die|.
+18,110.6 um² gives H = 68.64 um. The core height is then rounded up to whole pairs of rows (0.54 um), so that the
+power rails start and end alike. This gives a core of 274.32 x 66.96 um (248 rows) in a die of 276.48 x 69.12 um,
+at 51.3% utilization.
 
-The tallest macro is 42.0 um, which leaves 24.96 um (92 rows) of the core above the macro row. The seven macros are
-58.5 um wide in all, far less than the core width.
+The tallest macro is 42.0 um, which leaves 24.96 um of the core above the macro row. The six macros are 50.16 um wide
+in all, far less than the core width.
 
-The west edge carries 144 signal pins on M4 along 69 um, one per 0.48 um, against an M4 track pitch of 0.048 um. The
-east edge carries 33.
+The densest pins are those of the AHB-Lite port, 91 on the southern 31.1 um of the west edge, one per 0.34 um against
+an M4 track pitch of 0.048 um.
 
 SRAM read path
 --------------
@@ -828,9 +840,9 @@ Hold buffers
 ------------
 
 The SRAM inputs need 50 ps of hold, and the registers that drive them are close by, so at FF each input needs about
-two buffers of delay. The five single-port macros have 42 inputs each (chip enable, write enable, 8 address and 32
-data bits). The two-port macros have 80 and 78 inputs, without the tied write mask. That gives 368 inputs and about
-740 hold buffers. At the BUFx2 size of 0.073 um² they take about 54 um², but they must sit near the pins, which is why
+two buffers of delay. The four single-port macros have 42 inputs each (chip enable, write enable, 8 address and 32
+data bits). The two-port macros have 80 and 78 inputs, without the tied write mask. That gives 326 inputs and about
+650 hold buffers. At the BUFx2 size of 0.073 um² they take about 48 um², but they must sit near the pins, which is why
 the channels outside the halos are kept free. A 256x32 macro needs about 84 buffers (6.1 um²) in a channel of 2.16 x
 42.0 um (90.7 um²), and the larger two-port macro about 160 buffers (11.7 um²) in 2.16 x 33.6 um (72.6 um²), so the
 channels are at most 16% full.
@@ -838,6 +850,6 @@ channels are at most 16% full.
 Other margins
 -------------
 
-* Latency is 202 valid samples against a limit of 208, a margin of 6.
+* Latency is 206 valid samples against a limit of 208, a margin of 2.
 * The input runs at 983.04 Msps on a 1062.5 MHz clock, so 92.5% of cycles carry a valid sample.
-* The macros take 10 mW in all for the IR-drop analysis (five at 1.2 mW and two at 2.0 mW).
+* The macros take 8.8 mW in all for the IR-drop analysis (four at 1.2 mW and two at 2.0 mW).
