@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import math
 import os
 import sys
 
@@ -106,6 +107,65 @@ def to_words(signal):
 
 def level(value):
     return int(round(value * 32768))
+
+
+# Weight probes
+
+def gain_product(threshold, power):
+    root, shift = model.rsqrt(power)
+    return ((threshold * root) << shift) >> 14, shift
+
+
+def weight_at_power(i, q, threshold, power):
+    root, shift = model.rsqrt(power)
+    return model.weight(i, q, threshold, root, shift)
+
+
+def random_point(rng, low, high):
+    amplitude = rng.uniform(low, high) * np.exp(2j * np.pi * rng.uniform())
+    i = int(np.clip(np.round(amplitude.real), -32768, 32767))
+    q = int(np.clip(np.round(amplitude.imag), -32768, 32767))
+    return i, q
+
+
+def clamped_peak(rng, shift, tries=20000):
+    # Search a point of this shift whose threshold lies just below its magnitude and whose gain clamps at zero
+    # The rsqrt segments overestimate, so T r exceeds 65536 by a few counts only with T within a count of |x|.
+    low = math.sqrt(1 << (30 - 2 * shift))
+    high = min(math.sqrt(1 << (32 - 2 * shift)), 46340.0)
+    for _ in range(tries):
+        i, q = random_point(rng, low, high)
+        power = i * i + q * q
+        threshold = math.isqrt(power - 1)
+        product, found_shift = gain_product(threshold, power)
+        if found_shift == shift and product > 65536:
+            return i, q, threshold
+    raise CaseError("no clamped peak at shift %d" % shift)
+
+
+def sensitive_point(rng, threshold, direction, tries=200000):
+    # Search a small point whose weight changes when its power moves by 16 in the given direction
+    for _ in range(tries):
+        i, q = random_point(rng, 1.2 * threshold, 1023.0)
+        power = i * i + q * q
+        if power >= 1 << 20:
+            continue
+        if weight_at_power(i, q, threshold, power + 16 * direction) != weight_at_power(i, q, threshold, power):
+            return i, q
+    raise CaseError("no point sensitive to power %+d" % (16 * direction))
+
+
+def point_of_power(rng, low, high):
+    # Pick one of the points with a power in [low, high], signs at random
+    choices = []
+    for power in range(low, high + 1):
+        for i in range(math.isqrt(power) + 1):
+            q = math.isqrt(power - i * i)
+            if i * i + q * q == power:
+                choices.append((i, q))
+    require(choices, "no point of power %d to %d" % (low, high))
+    i, q = choices[int(rng.integers(len(choices)))]
+    return i * int(rng.choice([1, -1])), q * int(rng.choice([1, -1]))
 
 
 # Case construction
@@ -586,6 +646,17 @@ def case_dr10(fine_allocators, tables):
     case.quiet(100)
     words, coarse_peak, fine_peak = burst()
     case.samples(words)
+
+    # Bypass set and cleared between the two reports of one fine peak
+    case.comment("bypass set and cleared between two reports of a fine peak")
+    case.quiet(100)
+    words, coarse_peak, renewed_peak = burst()
+    split = 70 + model.FINE_ASSIGN_LAG + 1
+    case.samples(words[:split])
+    cuts.append(case.stopped_after())
+    case.write(ADDR_CONTROL, 1)
+    case.write(ADDR_CONTROL, 0)
+    case.samples(words[split:])
     case.quiet(300)
     counters = case.read_counters()
     result = case.finish()
@@ -607,6 +678,10 @@ def case_dr10(fine_allocators, tables):
     reloaded = [p for p in epoch.pulses if p.stage == "coarse" and p.allocator == 0 and p.step > cuts[0]]
     require(reloaded and reloaded[0].table[model.COARSE_CENTRE] == reload_table[model.COARSE_CENTRE] !=
             tables[0][model.COARSE_CENTRE], "reloaded table not used")
+    renewed = [e for e in epoch.fine_reports if e["peak"] == renewed_peak]
+    require(len(renewed) >= 2 and [e["outcome"] for e in renewed[:2]] == ["assigned", "assigned"] and
+            renewed[0]["step"] <= cuts[-1] < renewed[1]["step"],
+            "fine peak at %d not assigned again after the bypass between its reports" % renewed_peak)
     values, totals = check_counters(case, counters, 0)
     require(values == totals, "counters disagree with the event log")
     return case, "%d bypass cuts" % len(cuts)
@@ -739,6 +814,43 @@ def case_registers(fine_allocators, tables):
     block[301] = pack(32440, 0)
     case.samples(block)
     case.quiet(300)
+
+    case.comment("peaks whose gain clamps at zero, one for each shift that allows it")
+    case.samples([0] * 200)
+    clamped = []
+    for shift in range(10):
+        i, q, threshold = clamped_peak(case.rng, shift)
+        case.write(ADDR_COARSE_THRESHOLD, threshold)
+        case.write(ADDR_FINE_THRESHOLD, threshold)
+        block = [0] * 200
+        block[20] = pack(i, q)
+        clamped.append((case.count + 20, shift))
+        case.samples(block)
+
+    case.comment("small fine peaks whose low power bits reach the segment fraction")
+    small_threshold = 300
+    case.write(ADDR_COARSE_THRESHOLD, 0xFFFF)
+    case.write(ADDR_FINE_THRESHOLD, small_threshold)
+    small = [(sensitive_point(case.rng, small_threshold, direction), direction) for direction in (1, -1) * 3]
+    edges = [(point_of_power(case.rng, small_threshold ** 2 + low, small_threshold ** 2 + high), low)
+             for low, high in ((-15, -1), (0, 0), (1, 4), (9, 16))]
+    small_peaks = []
+    edge_peaks = []
+    for point, direction in small:
+        small_peaks.append((case.count + 10, direction))
+        case.samples([0] * 10 + [pack(*point)] + [0] * 69)
+    for point, offset in edges:
+        edge_peaks.append((case.count + 10, offset))
+        case.samples([0] * 10 + [pack(*point)] + [0] * 69)
+
+    case.comment("near full-scale fine peaks between samples")
+    case.samples([0] * 160)
+    case.write(ADDR_FINE_THRESHOLD, level(0.99))
+    large_peaks = []
+    for phase in (1, 2, 3):
+        large_peaks.append((case.count + 20, phase))
+        case.samples(to_words(bump(80, 20 + phase / 4, 0.8) * (1 + 1j)))
+    case.samples([0] * 300)
     final = case.read_counters()
     case.read(ADDR_STATUS)
     result = case.finish()
@@ -755,7 +867,37 @@ def case_registers(fine_allocators, tables):
     require(all(case.counter_values(counted)), "some counter did not count: %s" % case.counter_values(counted))
     require(case.counter_values(cleared) == [0] * 5, "counters not cleared")
     require(len(epoch.output_saturations) >= 2, "output does not saturate")
-    return case, "%d refused accesses, %d saturated outputs" % (len(refused), len(epoch.output_saturations))
+
+    # Check the clamped and small peaks against the model's events
+    def assigned(events, n):
+        return [e for e in events if e.get("peak", e["n"]) == n and e["outcome"] == "assigned"]
+
+    for n, shift in clamped:
+        for stage, events in (("coarse", epoch.coarse_peaks), ("fine", epoch.fine_reports)):
+            found = assigned(events, n)
+            require(found, "%s peak at %d not assigned" % (stage, n))
+            product, found_shift = gain_product(found[0]["threshold"], found[0]["power"])
+            require(found_shift == shift and product > 65536 and found[0]["weight"] == (0, 0),
+                    "%s peak at %d does not clamp at shift %d" % (stage, n, shift))
+    for n, direction in small_peaks:
+        found = assigned(epoch.fine_reports, n)
+        require(found and found[0]["phase"] == 0, "small fine peak at %d not assigned" % n)
+        event = found[0]
+        moved = weight_at_power(event["point"][0], event["point"][1], event["threshold"],
+                                event["power"] + 16 * direction)
+        require(event["power"] < 1 << 20 and moved != event["weight"],
+                "weight of the small fine peak at %d does not turn on power %+d" % (n, 16 * direction))
+    for n, offset in edge_peaks:
+        found = [e for e in epoch.fine_reports if e["peak"] == n]
+        margins = [e["power"] - e["threshold"] ** 2 for e in found]
+        require(all(0 < margin <= 16 for margin in margins) and bool(found) == (offset > 0),
+                "fine peak at %d near the threshold misjudged" % n)
+    for n, phase in large_peaks:
+        found = assigned(epoch.fine_reports, n)
+        require(found and found[0]["phase"] == phase and found[0]["power"] >= 1 << 30,
+                "near full-scale fine peak at %d phase %d not assigned" % (n, phase))
+    return case, "%d refused accesses, %d saturated outputs, %d clamped and %d small peaks" % (
+        len(refused), len(epoch.output_saturations), len(clamped), len(small_peaks) + len(edge_peaks))
 
 
 def case_fabric_reset(fine_allocators, tables):
