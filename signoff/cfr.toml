@@ -17,6 +17,61 @@ sdc = ["constraints/cfr_func.sdc"]
 name = "shift"
 sdc = ["constraints/cfr_shift.sdc"]
 
+# Port budgets that the specification leaves to the block
+# Clocks and the core reset come from the same drivers as the other pins.
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+# Scan ports in functional mode are held to the stream budgets of their clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.33]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Scan shift keeps the functional budgets on the functional pins.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 0.33]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Scan pins in shift, from the tester at 100 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 # Macros with the project's own behavioural models
 [[macro]]
 name = "fakeram7_256x32"
