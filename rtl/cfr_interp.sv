@@ -11,14 +11,11 @@ module cfr_interp (
   // The quarter and three-quarter filters mirror each other and the half filter is symmetric, so the taps are
   // paired around the centre (pair j holds taps j and 7 - j). Twice the quarter point is then EVEN*sum + ODD*difference,
   // and twice the three-quarter point EVEN*sum - ODD*difference, with difference = older tap - newer tap of the pair.
-  localparam int TAPS = 7;
+  localparam int TAPS = 6;
   localparam int PAIRS = 4;
   localparam int signed EVEN [PAIRS] = '{-269, 1261, -3838, 19230};
   localparam int signed ODD [PAIRS] = '{-137, 379, -1010, 10054};
   localparam int signed HALF [PAIRS] = '{-174, 862, -2606, 10110};
-  localparam int EVEN_WIDTH = 32;
-  localparam int ODD_WIDTH = 31;
-  localparam int HALF_WIDTH = 31;
 
   // Signed digits of a constant product
   // Every digit adds its operand with the sign bit inverted, which reads the operand as unsigned plus a fixed
@@ -60,30 +57,41 @@ module cfr_interp (
     return total;
   endfunction
 
-  // Offset constants of the filter sums, with half an output step for rounding
-  localparam logic [31:0] EVEN_OFFSET = product_offset(17, EVEN[1]) + product_offset(17, EVEN[2]) + product_offset(17, EVEN[3]) + 32'd2 * product_offset(16, EVEN[0]) + 32'd16384;
-  localparam logic [31:0] ODD_OFFSET = product_offset(17, ODD[1]) + product_offset(17, ODD[2]) + product_offset(17, ODD[3]) + product_offset(16, ODD[0]) + product_offset(16, -ODD[0]);
-  localparam logic [31:0] HALF_OFFSET = product_offset(17, HALF[1]) + product_offset(17, HALF[2]) + product_offset(17, HALF[3]) + 32'd2 * product_offset(16, HALF[0]) + 32'd8192;
+  // Offset constants of each stage
+  // Every stage adds the offsets of its own products, so that each register holds the true partial sum and a
+  // reset register is the sum of a zero history.
+  localparam logic [31:0] OUTER_EVEN_OFFSET = product_offset(17, EVEN[3]) + product_offset(16, EVEN[0]);
+  localparam logic [31:0] OUTER_ODD_OFFSET = product_offset(17, ODD[3]) + product_offset(16, ODD[0]);
+  localparam logic [31:0] OUTER_HALF_OFFSET = product_offset(17, HALF[3]) + product_offset(16, HALF[0]);
+  localparam logic [31:0] INNER_EVEN_OFFSET = product_offset(17, EVEN[2]);
+  localparam logic [31:0] INNER_ODD_OFFSET = product_offset(17, ODD[2]);
+  localparam logic [31:0] INNER_HALF_OFFSET = product_offset(17, HALF[2]);
+  localparam logic [31:0] PARTIAL_EVEN_OFFSET = product_offset(17, EVEN[1]);
+  localparam logic [31:0] PARTIAL_ODD_OFFSET = product_offset(17, ODD[1]);
+  localparam logic [31:0] PARTIAL_HALF_OFFSET = product_offset(17, HALF[1]);
+  localparam logic [31:0] QUARTER_ROUND = product_offset(16, EVEN[0] - ODD[0]) + 32'd16384;
+  localparam logic [31:0] THREE_QUARTER_ROUND = product_offset(16, EVEN[0] + ODD[0]) + 32'd16384;
+  localparam logic [31:0] MIDDLE_ROUND = product_offset(16, HALF[0]) + 32'd8192;
 
   logic                        bank_enable;
   logic [TAPS-1:0][31:0]       tap;
   logic [PAIRS-1:1][1:0][16:0] pair_sum;
   logic [PAIRS-1:1][1:0][16:0] pair_difference;
-  logic [31:0]                 even_next [2];
-  logic [31:0]                 odd_next [2];
-  logic [31:0]                 middle_next [2];
-  logic [1:0][EVEN_WIDTH-1:0]  even;
-  logic [1:0][ODD_WIDTH-1:0]   odd;
-  logic [1:0][HALF_WIDTH-1:0]  middle;
+  logic [1:0][31:0]            outer_even;
+  logic [1:0][31:0]            outer_odd;
+  logic [1:0][31:0]            outer_half;
+  logic [1:0][31:0]            inner_even;
+  logic [1:0][31:0]            inner_odd;
+  logic [1:0][31:0]            inner_half;
+  logic [1:0][31:0]            partial_even;
+  logic [1:0][31:0]            partial_odd;
+  logic [1:0][31:0]            partial_half;
   logic [31:0]                 total [3][2];
   logic [16:0]                 quotient [3][2];
   logic                        tie [3][2];
   logic [16:0]                 rounded [3][2];
   logic [15:0]                 limited [3][2];
   logic [2:0][31:0]            point;
-  logic                        even_clk;
-  logic                        odd_clk;
-  logic                        middle_clk;
 
   assign bank_enable = en | rst;
 
@@ -109,9 +117,9 @@ module cfr_interp (
     end
   end
 
-  // Pair the inner six taps one step ahead
-  // The newest tap of the outer pair arrives only in the step that completes the sums, so that pair is never
-  // formed. Its two taps are multiplied separately, the newer one straight from the input.
+  // Pair the inner taps as the newer one arrives
+  // Pair j joins the input with the tap 7 - 2j samples older. Pair 3 is ready three steps before its sums
+  // complete, pair 2 two steps and pair 1 one step, so each pair is weighted in its own stage.
   for (genvar j = 1; j < PAIRS; j++) begin : g_pair
     logic [1:0][15:0] older;
     logic [1:0][15:0] newer;
@@ -119,12 +127,8 @@ module cfr_interp (
     logic             difference_clk;
 
     for (genvar c = 0; c < 2; c++) begin : g_component
-      assign older[c] = tap[5-j][16*c +: 16];
-      if (j == 1) begin : g_input
-        assign newer[c] = in_sample[16*c +: 16];
-      end else begin : g_line
-        assign newer[c] = tap[j-2][16*c +: 16];
-      end
+      assign older[c] = tap[6-2*j][16*c +: 16];
+      assign newer[c] = in_sample[16*c +: 16];
     end
 
     cfr_clock_gate u_sum_gate (
@@ -152,59 +156,73 @@ module cfr_interp (
     end
   end
 
-  // Sum the inner pairs and the outer taps
-  for (genvar c = 0; c < 2; c++) begin : g_filter
+  // Weight the centre pair and the oldest tap
+  for (genvar c = 0; c < 2; c++) begin : g_outer
     logic [16:0] oldest;
+    logic        outer_clk;
+
+    assign oldest = 17'(tap[4][16*c +: 16]);
+
+    cfr_clock_gate u_outer_gate (
+      .clk        (clk),
+      .enable     (bank_enable),
+      .test_enable(scan_en),
+      .gated_clk  (outer_clk)
+    );
+
+    always_ff @(posedge outer_clk) begin
+      outer_even[c] <= rst ? '0 : product(pair_sum[3][c], 17, EVEN[3]) + product(oldest, 16, EVEN[0]) + OUTER_EVEN_OFFSET;
+      outer_odd[c] <= rst ? '0 : product(pair_difference[3][c], 17, ODD[3]) + product(oldest, 16, ODD[0]) + OUTER_ODD_OFFSET;
+      outer_half[c] <= rst ? '0 : product(pair_sum[3][c], 17, HALF[3]) + product(oldest, 16, HALF[0]) + OUTER_HALF_OFFSET;
+    end
+  end
+
+  // Add the second pair
+  for (genvar c = 0; c < 2; c++) begin : g_inner
+    logic inner_clk;
+
+    cfr_clock_gate u_inner_gate (
+      .clk        (clk),
+      .enable     (bank_enable),
+      .test_enable(scan_en),
+      .gated_clk  (inner_clk)
+    );
+
+    always_ff @(posedge inner_clk) begin
+      inner_even[c] <= rst ? '0 : outer_even[c] + product(pair_sum[2][c], 17, EVEN[2]) + INNER_EVEN_OFFSET;
+      inner_odd[c] <= rst ? '0 : outer_odd[c] + product(pair_difference[2][c], 17, ODD[2]) + INNER_ODD_OFFSET;
+      inner_half[c] <= rst ? '0 : outer_half[c] + product(pair_sum[2][c], 17, HALF[2]) + INNER_HALF_OFFSET;
+    end
+  end
+
+  // Add the first pair
+  for (genvar c = 0; c < 2; c++) begin : g_partial
+    logic partial_clk;
+
+    cfr_clock_gate u_partial_gate (
+      .clk        (clk),
+      .enable     (bank_enable),
+      .test_enable(scan_en),
+      .gated_clk  (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+      partial_even[c] <= rst ? '0 : inner_even[c] + product(pair_sum[1][c], 17, EVEN[1]) + PARTIAL_EVEN_OFFSET;
+      partial_half[c] <= rst ? '0 : inner_half[c] + product(pair_sum[1][c], 17, HALF[1]) + PARTIAL_HALF_OFFSET;
+      partial_odd[c] <= rst ? '0 : inner_odd[c] + product(pair_difference[1][c], 17, ODD[1]) + PARTIAL_ODD_OFFSET;
+    end
+  end
+
+  // Join the sum and difference filters and add the newest tap, with half an output step for rounding
+  // The newest tap of the outer pair arrives only in the step that completes the sums, so that pair is never
+  // formed. Its older tap went into the first stage and the newer one is weighted here from the line.
+  for (genvar c = 0; c < 2; c++) begin : g_total
     logic [16:0] newest;
 
-    assign oldest = 17'(tap[TAPS-1][16*c +: 16]);
-    assign newest = 17'(in_sample[16*c +: 16]);
-    assign even_next[c] = product(pair_sum[1][c], 17, EVEN[1]) + product(pair_sum[2][c], 17, EVEN[2]) + product(pair_sum[3][c], 17, EVEN[3]) + product(oldest, 16, EVEN[0]) + product(newest, 16, EVEN[0]) + EVEN_OFFSET;
-    assign odd_next[c] = product(pair_difference[1][c], 17, ODD[1]) + product(pair_difference[2][c], 17, ODD[2]) + product(pair_difference[3][c], 17, ODD[3]) + product(oldest, 16, ODD[0]) + product(newest, 16, -ODD[0]) + ODD_OFFSET;
-    assign middle_next[c] = product(pair_sum[1][c], 17, HALF[1]) + product(pair_sum[2][c], 17, HALF[2]) + product(pair_sum[3][c], 17, HALF[3]) + product(oldest, 16, HALF[0]) + product(newest, 16, HALF[0]) + HALF_OFFSET;
-  end
-
-  cfr_clock_gate u_even_gate (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .test_enable(scan_en),
-    .gated_clk  (even_clk)
-  );
-
-  always_ff @(posedge even_clk) begin
-    even[0] <= rst ? '0 : even_next[0][EVEN_WIDTH-1:0];
-    even[1] <= rst ? '0 : even_next[1][EVEN_WIDTH-1:0];
-  end
-
-  cfr_clock_gate u_odd_gate (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .test_enable(scan_en),
-    .gated_clk  (odd_clk)
-  );
-
-  always_ff @(posedge odd_clk) begin
-    odd[0] <= rst ? '0 : odd_next[0][ODD_WIDTH-1:0];
-    odd[1] <= rst ? '0 : odd_next[1][ODD_WIDTH-1:0];
-  end
-
-  cfr_clock_gate u_middle_gate (
-    .clk        (clk),
-    .enable     (bank_enable),
-    .test_enable(scan_en),
-    .gated_clk  (middle_clk)
-  );
-
-  always_ff @(posedge middle_clk) begin
-    middle[0] <= rst ? '0 : middle_next[0][HALF_WIDTH-1:0];
-    middle[1] <= rst ? '0 : middle_next[1][HALF_WIDTH-1:0];
-  end
-
-  // Combine the sum and difference filters and split each phase into quotient and tie flag
-  for (genvar c = 0; c < 2; c++) begin : g_total
-    assign total[0][c] = even[c] + 32'($signed(odd[c]));
-    assign total[1][c] = 32'(middle[c]);
-    assign total[2][c] = even[c] - 32'($signed(odd[c]));
+    assign newest = 17'(tap[0][16*c +: 16]);
+    assign total[0][c] = partial_even[c] + partial_odd[c] + product(newest, 16, EVEN[0] - ODD[0]) + QUARTER_ROUND;
+    assign total[1][c] = partial_half[c] + product(newest, 16, HALF[0]) + MIDDLE_ROUND;
+    assign total[2][c] = partial_even[c] - partial_odd[c] + product(newest, 16, EVEN[0] + ODD[0]) + THREE_QUARTER_ROUND;
     assign quotient[0][c] = total[0][c][31:15];
     assign tie[0][c] = total[0][c][14:0] == 15'd0;
     assign quotient[1][c] = total[1][c][30:14];
