@@ -1,0 +1,56 @@
+# Project checks, CI and sign-off
+
+SIGNOFF_DIR = build/signoff
+SIGNOFF_CONFIG = signoff/cfr.toml
+MODEL = python3
+
+.PHONY: ci ci_model ci_function ci_flow ci_early ci_floorplan ci_xprop signoff own_checks
+
+# Model self test, and the committed cases against a fresh generation
+ci_model:
+	@echo "ci: model self test"
+	@$(MODEL) model/cfr_model.py --self-test
+	@echo "ci: committed cases against model/gen_cases.py"
+	@rm -rf $(B)/cases && mkdir -p $(B)/cases
+	@$(MODEL) model/gen_cases.py --output $(B)/cases > $(B)/cases.log
+	@diff -r -q tests/cases $(B)/cases
+
+# Function: lock, design, bench and mutants
+ci_function:
+	@echo "ci: signoff lock, design, bench and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci-function -j $(THREADS)
+
+# Four-state reset check, with its broken copy
+ci_xprop:
+	@echo "ci: four-state reset check"
+	scripts/check_reset_xprop.sh --self-test
+
+# Flow through global placement
+ci_flow:
+	@echo "ci: flow through global placement"
+	$(MAKE) global_place
+
+# Constraints and taps on the placed database
+ci_early: ci_flow
+	@echo "ci: signoff early on the placed database"
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_1_global.odb --out $(SIGNOFF_DIR)/ci-early -j $(THREADS)
+
+# Floorplan and scan targets, with the check shown to fail on broken settings
+ci_floorplan: ci_flow
+	@echo "ci: floorplan and scan targets"
+	CHECK_BUILD_DIR=$(B) CHECK_ODB=$(B)/3_1_global.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(B)/3_1_global.odb scripts/test_check_floorplan.sh $(B)
+
+ci: ci_model ci_function ci_xprop ci_flow ci_early ci_floorplan
+	@echo "ci: all checks passed"
+
+# Whole sign-off run and the project's own checks
+own_checks:
+	scripts/check_reset_xprop.sh --self-test
+	scripts/scan_shift_sim
+	CHECK_BUILD_DIR=$(B) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/cfr -j $(THREADS) || true
+	$(MODEL) scripts/report_latency.py $(SIGNOFF_DIR)/cfr/report.json
+	$(MAKE) own_checks
