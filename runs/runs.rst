@@ -1,0 +1,57 @@
+====
+Runs
+====
+
+Each row is a run of the flow that decided something. Timing is at SS with scan flops, clock gates, 5% OCV and
+uncertainty, parasitics estimated from placement unless the stage says otherwise. Area is the standard-cell area
+after the last stage reached, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 01
+     - bf586d6
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 60,777 / 56,445
+     - 8,024 / 7,459
+     - 01-synthesis-allocator-count.rst
+   * - 02
+     - 7569994
+     - placement and repair
+     - -147.7
+     - -4,360.1
+     - not run
+     - not run
+     - not run
+     - 58,944
+     - 10,401 (with macros)
+     - 02-place-interpolator-input.rst
+   * - 03
+     - 07d2933
+     - placement and repair
+     - -101.7
+     - -867.5
+     - not run
+     - not run
+     - not run
+     - 62,140
+     - 10,811 (with macros)
+     - 03-place-allocator-crowding.rst
+
+Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.

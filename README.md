@@ -1,0 +1,87 @@
+# rudderfish-cfr
+
+`cfr` is a two-stage crest factor reduction engine for one transmit path of a 5G radio unit. It takes 32-bit complex
+samples (16-bit I and Q) from the band combiner as an AXI4-Stream with no backpressure, cancels peaks above two
+programmed thresholds with scaled 256-tap (coarse) and 64-tap (fine) pulses, and passes the result to the
+predistorter a constant number of valid samples later. An AHB-Lite slave on the fabric clock holds the thresholds,
+bypass and counters, and loads the pulse tables while the path is in bypass. The block is a flat ASAP7 hard macro
+for 1.0625 GHz (941 ps) at the SS corner, with two fine allocators and six SRAMs.
+
+<img src="runs/pictures/03-place-07d2933.png" alt="Placed cfr block, bands coloured west to east" width="600">
+
+Placed layout of run 03 (RTL 07d2933): the units in bands west to east, six SRAMs upright on the south edge.
+
+The block is **not signed off**. Every open item stands in `signoff/pending` with its figure.
+
+## Targets and results
+
+Figures come from the run and commit named in each row; `runs/runs.rst` has the records. "Open" items are in
+`signoff/pending` or, for targets that `signoff` does not measure, listed here.
+
+| Target | Specification | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Core clock at SS, placed | 941 ps, WNS not worse than -47 ps at placement | WNS -101.7 ps, TNS -867.5 ps | run 03, 07d2933 | open |
+| Fabric clock at SS, placed | 2.5 ns | worst slack +972 ps | run 03, 07d2933 | met at placement |
+| Hold at SS and FF | met | not run (no clock tree yet) | | open |
+| Port budgets, crossings, exceptions | locked limits | `signoff --early` passes sdc, constrained, exceptions | early run on run 02's database, f28e1e2 | passes early |
+| Outline | 4:1, long side east-west | die 280.80 x 70.20 um | run 03, 07d2933 | met |
+| Starting utilization of the core | 52% | 51.8% | run 03, 07d2933 | met |
+| Pins | west and east edges only | floorplan check passes | run 03, 07d2933 | met |
+| Signal layers | M1 to M7 | placement only; routing not run | | open |
+| SLVT share | at most 28% of cells | 1.7% | run 03, 07d2933 | met |
+| Register fanout after placement | at most 24 sinks | 24 | run 03, 07d2933 | met |
+| Latency | at most 208 valid samples, constant | 206 in every bench run | CI run, bfefe9f | met |
+| Throughput | 1,000,000 ppm | 1,000,000 ppm | bench workload, bfefe9f | met |
+| Input duty of the workload | at least 925,000 ppm | 925,074 ppm | bench workload, bfefe9f | met |
+| Cells | about 50,000 | 59,870 synthesized (FINE_ALLOCATORS = 2) | run 03, 07d2933 | 20% over, recorded |
+| Static IR drop | at most 3% per rail | not run | | open |
+| DRC, LVS, GDS | clean | not run | | open |
+| Mutants | signoff bars | 27 of 30 and 20 of 20 | CI run, bfefe9f | passes |
+
+RTL freeze has not been declared, and the die outline is not yet fixed.
+
+The block has one level, so flat timing across a hierarchy does not apply to it.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| doc/specification.rst | formats, processing rules, resets, latency budget, clocking, floorplan and derived sizes |
+| doc/interface.rst | ports, stream and AHB-Lite behaviour, register map, every case where requests meet |
+| doc/integration.rst | pins, clocks, resets, latency and views for the front-end top |
+| doc/design_review.rst | review findings, their fixes and the runs that cover them |
+| runs/runs.rst | table of runs, with a record of each run that decided something |
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's self test, checks that the committed cases are what `model/gen_cases.py` writes, runs
+`signoff run signoff/cfr.toml --only lock,design,bench,mutants`, takes the design through global placement,
+runs `signoff run --early` on the placed database and holds it to the floorplan and scan targets with
+`scripts/check_floorplan.tcl`, which is also shown to fail on a broken copy of the settings.
+
+Other targets: `make synth`, `make place` (through detailed placement, cloning and repair), `make signoff` (every
+stage to GDS, then the whole sign-off run and the project's own checks). Build outputs go to `build/`, which may be
+a link to a scratch disk.
+
+Tools the project needs, all on the PATH: `signoff` (the sign-off command; only its SIGNOFF PASS signs the block
+off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
+The ASAP7 platform is read at run time from `$FLOW_HOME/platforms/asap7`; none of its files are in the repository.
+
+## Layout of the repository
+
+| Path | Content |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; top `cfr` |
+| macros/ | behavioural models of the three SRAM macros, from their Liberty pins |
+| model/ | bit-exact reference model and the case generator |
+| tests/cases/ | generated stimulus and expected outputs (generated by `model/gen_cases.py`) |
+| tb/ | self-checking testbench |
+| constraints/ | SDC for the `func` and `shift` modes |
+| flow/ | Yosys and OpenROAD scripts, one per stage, and their settings |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration, locked limits and the pending list |
+| runs/ | run table, run records, layout pictures and report excerpts |
