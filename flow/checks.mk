@@ -4,7 +4,7 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_CONFIG = signoff/cfr.toml
 MODEL = python3
 
-.PHONY: ci ci_model ci_function ci_flow ci_early ci_floorplan ci_xprop signoff own_checks
+.PHONY: check_placed ci_placed ci ci_model ci_function ci_flow ci_early ci_floorplan ci_xprop signoff own_checks
 
 # Model self test, and the committed cases against a fresh generation
 ci_model:
@@ -41,7 +41,13 @@ ci_floorplan: ci_flow
 	CHECK_BUILD_DIR=$(B) CHECK_ODB=$(B)/3_1_global.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	CHECK_ODB=$(B)/3_1_global.odb scripts/test_check_floorplan.sh $(B)
 
-ci: ci_model ci_function ci_xprop ci_flow ci_early ci_floorplan
+# Constraints, macros and supplies, with the check shown to fail on broken inputs
+ci_placed: ci_flow
+	@echo "ci: constraints, macros and supplies of the placed database"
+	scripts/check_placed.sh $(B)/3_1_global.odb
+	scripts/test_check_placed.sh $(B)/3_1_global.odb
+
+ci: ci_model ci_function ci_xprop ci_flow ci_placed ci_early ci_floorplan
 	@echo "ci: all checks passed"
 
 # Whole sign-off run and the project's own checks
@@ -54,3 +60,7 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/cfr -j $(THREADS) || true
 	$(MODEL) scripts/report_latency.py $(SIGNOFF_DIR)/cfr/report.json
 	$(MAKE) own_checks
+
+# Constraints, macros and supplies of the placed database
+check_placed:
+	scripts/check_placed.sh $(or $(CHECK_ODB),$(B)/3_1_global.odb)
