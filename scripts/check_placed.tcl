@@ -6,13 +6,36 @@ set ::env(BUILD_DIR) [file dirname $::env(CHECK_ODB)]
 source flow/load.tcl
 puts "check_placed: reading $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
-
-set block [ord::get_db_block]
 set failures 0
 
+set block [ord::get_db_block]
+
 # Report every unconstrained endpoint and clocking fault
-puts "check_placed: check_setup"
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+# Scan inputs that no chain drives yet are the only endpoints allowed to stay unconstrained before stitching.
+with_output_to_variable findings {
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
+set unstitched 0
+foreach line [split $findings "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
+    continue
+  }
+  if {[string match */SI $line]} {
+    set name [string range $line 0 end-3]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+      incr unstitched
+      continue
+    }
+  }
+  puts "FAIL check_setup: $line"
+  incr failures
+}
+puts "check_placed: check_setup done, $unstitched unstitched scan inputs set aside"
 
 # Macros: inside the core, on the manufacturing grid, apart from each other
 set core [$block getCoreArea]
