@@ -119,5 +119,8 @@ check_floorplan: $(B)/3_4_repair.odb
 test_check_floorplan: $(B)/3_4_repair.odb
 	scripts/test_check_floorplan.sh $(B)
 
+# Stages after placement
+include flow/route.mk
+
 # Project checks, CI and sign-off
 include flow/checks.mk

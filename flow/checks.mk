@@ -25,27 +25,27 @@ ci_xprop:
 	@echo "ci: four-state reset check"
 	scripts/check_reset_xprop.sh --self-test
 
-# Flow through global placement
+# Flow through global and detailed placement
 ci_flow:
-	@echo "ci: flow through global placement"
-	$(MAKE) global_place
+	@echo "ci: flow through global and detailed placement"
+	$(MAKE) detail_place
 
 # Constraints and taps on the placed database
 ci_early: ci_flow
 	@echo "ci: signoff early on the placed database"
-	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_1_global.odb --out $(SIGNOFF_DIR)/ci-early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_2_detail.odb --out $(SIGNOFF_DIR)/ci-early -j $(THREADS)
 
 # Floorplan and scan targets, with the check shown to fail on broken settings
 ci_floorplan: ci_flow
 	@echo "ci: floorplan and scan targets"
-	CHECK_BUILD_DIR=$(B) CHECK_ODB=$(B)/3_1_global.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_ODB=$(B)/3_1_global.odb scripts/test_check_floorplan.sh $(B)
+	CHECK_BUILD_DIR=$(B) CHECK_ODB=$(B)/3_2_detail.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(B)/3_2_detail.odb scripts/test_check_floorplan.sh $(B)
 
 # Constraints, macros and supplies, with the check shown to fail on broken inputs
 ci_placed: ci_flow
 	@echo "ci: constraints, macros and supplies of the placed database"
-	scripts/check_placed.sh $(B)/3_1_global.odb
-	scripts/test_check_placed.sh $(B)/3_1_global.odb
+	scripts/check_placed.sh $(B)/3_2_detail.odb
+	scripts/test_check_placed.sh $(B)/3_2_detail.odb
 
 ci: ci_model ci_function ci_xprop ci_flow ci_placed ci_early ci_floorplan
 	@echo "ci: all checks passed"
@@ -63,4 +63,4 @@ signoff: gds
 
 # Constraints, macros and supplies of the placed database
 check_placed:
-	scripts/check_placed.sh $(or $(CHECK_ODB),$(B)/3_1_global.odb)
+	scripts/check_placed.sh $(or $(CHECK_ODB),$(B)/3_2_detail.odb)

@@ -1,0 +1,27 @@
+# Timing view of one corner
+set corner $::env(HANDOFF_CORNER)
+set corners [list $corner]
+set input_checkpoint 6_final.odb
+set ::clock_tree_built 1
+
+# Leave out the ports' driving cells
+# write_timing_model would count a port's driving cell into every arc of the view, and the top would then read
+# hold from the block as better than it is.
+proc ::set_driving_cell {args} {}
+
+source flow/load_corners.tcl
+
+set handoff $::env(BUILD_DIR)/handoff
+
+# Extract parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $handoff/$::env(DESIGN)_$corner.spef
+
+# Time with the extracted clock arrival
+read_sdc $::env(SDC_FUNC)
+read_spef $handoff/$::env(DESIGN)_$corner.spef
+report_corners "hand-off view"
+
+# Write the view
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $handoff/$::env(DESIGN)_$corner.lib

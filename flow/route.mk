@@ -1,0 +1,151 @@
+# Stages after placement
+
+# Corners
+# Setup is repaired at SS, hold at SS and FF. The SRAMs have a typical view only, which every corner reads.
+tt_libs = $(subst _SS_,_TT_,$(call ss_libs,$(1)))
+ff_libs = $(subst _SS_,_FF_,$(call ss_libs,$(1)))
+export LIBERTY_SS = $(LIBERTY_LVT) $(LIBERTY_SLVT)
+export LIBERTY_TT = $(call tt_libs,LVT) $(call tt_libs,SLVT)
+export LIBERTY_FF = $(call ff_libs,LVT) $(call ff_libs,SLVT)
+export ROUTE_CORNERS = ss ff
+export HOLD_MARGIN = 10
+export REPAIR_TNS_PERCENT = 100
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Scan stitching
+export PLACED_CHECKPOINT = 3_4_repair.odb
+export SCAN_FLOP_CELLS = SDFH*
+export SCAN_CLOCK_CHAINS = clk 7 hclk 1
+export SYNC_FIRST_STAGE = *.stage1_q*
+SCAN_STITCH_SETTINGS = PLACED_CHECKPOINT SCAN_FLOP_CELLS SCAN_CLOCK_CHAINS SYNC_FIRST_STAGE PASS_BUFFER
+
+# Clock tree
+export CLOCK_PORTS = clk hclk
+export SRAM_CLOCK_PINS = clk rclk wclk
+export CLOCK_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export CTS_SETUP_MARGIN = 0
+export CTS_MAX_UTILIZATION = 75
+CTS_SETTINGS = ROUTE_CORNERS CLOCK_PORTS SRAM_CLOCK_PINS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_SETUP_MARGIN \
+	CTS_MAX_UTILIZATION HOLD_MARGIN REPAIR_TNS_PERCENT MAX_DISPLACEMENT DONT_USE
+
+# Global route
+export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export CONGESTION_ITERATIONS = 50
+export ROUTE_SETUP_MARGIN = 0
+export ROUTE_MAX_UTILIZATION = 80
+GLOBAL_ROUTE_SETTINGS = ROUTE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS \
+	CONGESTION_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_MAX_UTILIZATION HOLD_MARGIN REPAIR_TNS_PERCENT MAX_DISPLACEMENT \
+	DONT_USE
+
+# Detailed route
+export DETAIL_ROUTE_ITERATIONS = 64
+DETAIL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER DETAIL_ROUTE_ITERATIONS
+
+# Filler cells
+export FILL_CELLS = $(foreach flavor,L SL,FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
+FILL_SETTINGS = FILL_CELLS
+
+# Final database and views
+export PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL)
+FINAL_SETTINGS = ROUTE_CORNERS PHYSICAL_CELLS RCX_RULES
+
+# GDS merge
+KLAYOUT ?= klayout
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY = fake.*
+GDS_SETTINGS = KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY TECH_LEF CELL_LEFS MACRO_LEFS
+
+# Hand-off views
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF
+
+# Timing ECO
+export ECO_SPEF_DIR = build/signoff/$(DESIGN)/parasitics
+export ECO_SETUP_MARGIN = 0
+ECO_SETTINGS = ROUTE_CORNERS ECO_SPEF_DIR ECO_SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
+	DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS RCX_RULES
+
+.PHONY: route scan_stitch cts global_route detail_route fill final gds handoff eco scan_sim
+
+route: gds
+
+# Inputs of the stages that load both corners
+CORNER_INPUTS = flow/load_corners.tcl $(SDC_FUNC) constraints/cfr_interface.sdc
+
+# Merge a routed DEF with the kit's cell GDS: name, DEF
+define run_klayout
+	@mkdir -p $(B)/logs
+	@echo "$(1): running flow/gds.py, log $(B)/logs/$(1).log"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(2) -rd gds_file=$@ > $(B)/logs/$(1).log 2>&1 \
+		|| (tail -25 $(B)/logs/$(1).log; false)
+	@grep -h "^\[cfr\] error" $(B)/logs/$(1).log || true
+endef
+
+# Scan chains
+scan_stitch: $(B)/4_1_scan.odb
+$(B)/4_1_scan.odb: $(call hashes,$(B)/$(PLACED_CHECKPOINT) flow/scan_stitch.tcl $(OPENROAD_INPUTS)) \
+		$(B)/settings/SCAN_STITCH.txt
+	$(call run_openroad,4_1_scan,scan_stitch)
+
+# Clock tree
+cts: $(B)/4_2_cts.odb
+$(B)/4_2_cts.odb: $(call hashes,$(B)/4_1_scan.odb flow/cts.tcl $(CORNER_INPUTS)) $(B)/settings/CTS.txt
+	$(call run_openroad,4_2_cts,cts)
+
+# Global route
+global_route: $(B)/5_1_grt.odb
+$(B)/5_1_grt.odb: $(call hashes,$(B)/4_2_cts.odb flow/global_route.tcl $(CORNER_INPUTS)) \
+		$(B)/settings/GLOBAL_ROUTE.txt
+	$(call run_openroad,5_1_grt,global_route)
+
+# Detailed route
+detail_route: $(B)/5_2_route.odb
+$(B)/5_2_route.odb: $(call hashes,$(B)/5_1_grt.odb flow/detail_route.tcl $(OPENROAD_INPUTS)) \
+		$(B)/settings/DETAIL_ROUTE.txt
+	$(call run_openroad,5_2_route,detail_route)
+
+# Filler cells
+fill: $(B)/5_3_fill.odb
+$(B)/5_3_fill.odb: $(call hashes,$(B)/5_2_route.odb flow/fill.tcl $(OPENROAD_INPUTS)) $(B)/settings/FILL.txt
+	$(call run_openroad,5_3_fill,fill)
+
+# Final database, DEF, netlist, SDC, parasitics and abstract
+final: $(B)/6_final.odb
+$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc $(B)/6_final.spef $(B)/6_final.lef &: \
+		$(call hashes,$(B)/5_3_fill.odb flow/final.tcl $(CORNER_INPUTS)) $(B)/settings/FINAL.txt
+	$(call run_openroad,6_final,final)
+
+# GDS
+gds: $(B)/6_final.gds
+$(B)/6_final.gds: $(call hashes,$(B)/6_final.def flow/gds.py) $(B)/settings/GDS.txt
+	$(call run_klayout,6_gds,$(B)/6_final.def)
+
+# Hand-off views
+# Each timing view is written in a session with its corner alone, because with several loaded every view gets
+# the slow corner's clock-to-output.
+HANDOFF = $(B)/handoff
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+	$(addprefix $(HANDOFF)/$(DESIGN),.lef .v .sdc .gds)
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: export HANDOFF_CORNER = $*
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: \
+		$(call hashes,$(B)/6_final.odb flow/handoff.tcl $(CORNER_INPUTS)) $(B)/settings/HANDOFF.txt
+	@mkdir -p $(HANDOFF)
+	$(call run_openroad,handoff_$*,handoff)
+$(HANDOFF)/$(DESIGN).%: $(B)/6_final.%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Timing ECO on the routed block
+eco: $(B)/7_eco.gds
+$(B)/7_eco.odb $(B)/7_eco.def $(B)/7_eco.v &: $(call hashes,$(B)/6_final.odb flow/eco.tcl $(CORNER_INPUTS)) \
+		$(B)/settings/ECO.txt
+	$(call run_openroad,7_eco,eco)
+$(B)/7_eco.gds: $(call hashes,$(B)/7_eco.def flow/gds.py) $(B)/settings/GDS.txt
+	$(call run_klayout,7_gds,$(B)/7_eco.def)
+
+# Scan shift through every chain of the final netlist
+scan_sim: $(B)/6_final.odb
+	scripts/scan_shift_sim $(B)/6_final.odb $(B)/reports/scan_chains.txt
