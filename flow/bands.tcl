@@ -9,7 +9,7 @@ set bands {
   fine_pulse   {u_fine_assign g_fine*.u_alloc g_fine*.u_table u_fine_combine}
 }
 
-# Units on the spine, a strip along the whole block above the macros
+# Units on the spine, a strip along the north edge of the whole block
 # The ingress holds the input register at the west pins, the sample-enable tree whose leaves serve every band and
 # the output register at the east pins. It goes on the spine with the top level's own cells (the reset tree and
 # the two zero-forcing counters with their clock gates), which serve every band alike.

@@ -175,6 +175,25 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 global_connect
 puts "\[cfr\] cloned $cloned registers into $clones copies, at most $limit sinks each"
 
+# Size up the registers that drive many sinks
+# The resizer leaves a register alone once its paths pass, and legalization then stretches its net: an SDFHx1
+# on 22 sinks ended at 283 ps of slew. The x4 size is only a quarter wider.
+set strong_limit $::env(UPSIZE_REGISTER_SINKS)
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^SDFHx[123]_ASAP7_75t_(.+)$} [$master getName] -> flavor]} {
+    continue
+  }
+  set net [[output_of $inst] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] - 1 < $strong_limit} {
+    continue
+  }
+  $inst swapMaster [$db findMaster SDFHx4_ASAP7_75t_$flavor]
+  incr upsized
+}
+puts "\[cfr\] sized up $upsized registers with $strong_limit sinks or more to SDFHx4"
+
 # Legalize the copies
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 check_placement -verbose

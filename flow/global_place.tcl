@@ -13,13 +13,18 @@ remove_buffers
 repair_tie_fanout -separation 1 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
 repair_tie_fanout -separation 1 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
 
+# Connect the new tie cells to the supplies
+global_connect
+
 # Fence each band's cells into its region, and the spine units' cells into the spine
-# A tie cell made above takes the band of the cell that it feeds.
+# A tie cell made above takes the band of the cell that it feeds. Each macro joins its band's group as well: the
+# placer spreads a region's cells over the region's bounding box and sees only the fixed cells of its own group,
+# so without them it put 6,000 cells on the macros, which legalization then piled up between the tables.
 foreach region [$block getRegions] {
   set group([$region getName]) [odb::dbGroup_create $region [$region getName]]
 }
 foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
     continue
   }
   set unit [unit_of $inst]
@@ -51,6 +56,9 @@ foreach region [$block getRegions] {
   set cells 0.0
   foreach inst [$group([$region getName]) getInsts] {
     set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
     set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
   }
   set fullest [expr {max($fullest, $cells / $area)}]
@@ -73,5 +81,8 @@ estimate_parasitics -placement
 report_tns
 report_wns
 puts "\[cfr\] global placement: worst slack [format %.1f [worst_slack -max]] ps"
+
+# Connect the buffers of timing-driven placement to the supplies
+global_connect
 
 write_db $::env(BUILD_DIR)/3_1_global.odb

@@ -20,7 +20,6 @@ foreach {band units} $bands {
   set band_macros($band) {}
 }
 set spine_area 0.0
-set tallest 0.0
 set unit_cells {}
 set unit_area {}
 foreach inst [$block getInsts] {
@@ -33,7 +32,6 @@ foreach inst [$block getInsts] {
     lappend band_macros($band) $inst
     set footprint [expr {($width + 2 * $halo + $channel) * ($height + $halo)}]
     set blocked_area($band) [expr {$blocked_area($band) + $footprint}]
-    set tallest [expr {max($tallest, $height + $halo)}]
     continue
   }
   set area [expr {$width * $height}]
@@ -63,8 +61,9 @@ foreach unit [lsort [dict keys $unit_cells]] {
 }
 close $report
 
-# Size the spine at half the average utilization, above the tallest macro keep-out
-# Its cells string out along the block to serve every band, so they get room to move along it.
+# Size the spine at half the average utilization, along the north core edge
+# Its cells string out along the block to serve every band, so they get room to move along it. On the north
+# edge it lies outside every band's bounding box, which is all that global placement sees of a region.
 set total_cells $spine_area
 set total_blocked 0.0
 foreach {band units} $bands {
@@ -75,8 +74,8 @@ set utilization [expr {$total_cells / ($core_width * $core_height - $total_block
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set spine_rows [expr {int(ceil(2 * $spine_area / $utilization / $core_width / $row_height))}]
 set spine_height [expr {max($spine_rows, $::env(SPINE_MIN_ROWS)) * $row_height}]
-set spine_y0 [expr {ceil($tallest / $row_height) * $row_height + double([$core yMin]) / $dbu}]
-set spine_y1 [expr {$spine_y0 + $spine_height}]
+set spine_y1 [expr {double([$core yMax]) / $dbu}]
+set spine_y0 [expr {$spine_y1 - $spine_height}]
 puts [format "\[cfr\] spine: %.1f um2 of cells in %.3f um from y %.3f" $spine_area $spine_height $spine_y0]
 
 # Size the bands for one utilization of the area that macros and the spine leave free
@@ -178,7 +177,8 @@ foreach inst [$block getInsts] {
 }
 
 # Record each band as a region for global placement, less the keep-outs in it and the spine
-# The region is cut into slabs at the keep-out edges; a slab over a keep-out starts above it.
+# The region is cut into slabs at the keep-out edges; a slab over a keep-out starts above it, and every slab
+# ends at the spine.
 set spine_bottom [expr {round($spine_y0 * $dbu)}]
 set spine_top [expr {round($spine_y1 * $dbu)}]
 foreach {band units} $bands {
@@ -204,10 +204,7 @@ foreach {band units} $bands {
         set bottom [expr {max($bottom, [lindex $keep_out 2])}]
       }
     }
-    if {$bottom < $spine_bottom} {
-      odb::dbBox_create $region $left $bottom $right $spine_bottom
-    }
-    odb::dbBox_create $region $left $spine_top $right [$core yMax]
+    odb::dbBox_create $region $left $bottom $right $spine_bottom
   }
 }
 

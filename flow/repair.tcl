@@ -19,6 +19,14 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(
 
 # Legalize
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+estimate_parasitics -placement
+puts "\[cfr\] after legalization: worst slack [format %.1f [worst_slack -max]] ps"
+
+# Repair setup again from the legal places, and legalize what that changes
+# Legalization spreads the new buffers and larger cells and stretches their nets, which undid 84 ps of repair.
+# Mirror cells last, because legalization sets every cell back to its row's orientation.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
 
@@ -47,5 +55,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "\[cfr\] SLVT cells: %d of %d (%.1f %%)" $fast $cells [expr {100.0 * $fast / $cells}]]
+
+# Connect the repair buffers to the supplies
+global_connect
 
 write_db $::env(BUILD_DIR)/3_4_repair.odb
