@@ -71,6 +71,43 @@ proc split_sinks {sinks groups} {
     [split_sinks [lrange $sorted $cut end] [expr {$groups - $west_groups}]]]
 }
 
+# Synchronizer stage: a first stage, or a register that a first stage drives
+proc synchronizer_stage {register} {
+  if {[string match *stage1_q* [$register getName]]} {
+    return 1
+  }
+  set data [$register findITerm D]
+  for {set step 0} {$step < 4} {incr step} {
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      return 0
+    }
+    set driver NULL
+    foreach iterm [[$data getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match *stage1_q* [$driver getName]]} {
+      return 1
+    }
+
+    # Follow synthesis's inverter after a QN output, and any buffer
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set data NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set data $iterm
+      }
+    }
+  }
+  return 0
+}
+
 # Clone the registers with too many sinks, in passes
 # A copy adds a load to the register that feeds its inputs, so that one may need copies of its own in the next pass.
 set inverter [$db findMaster INVx2_ASAP7_75t_L]
@@ -88,6 +125,11 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   foreach register $registers {
     set output [output_of $register]
     if {[$output getNet] eq "NULL"} {
+      continue
+    }
+
+    # Leave synchronizers whole: a copy of a later stage would give the first stage a second load
+    if {[synchronizer_stage $register]} {
       continue
     }
     set repeaters {}
