@@ -75,14 +75,14 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
        every scan-enable and clock-gate test pin is then untimed, and sign-off refuses the constraints.
      - ``scan_en`` is a timed input in ``shift``, with case analysis in ``func`` only.
      - sign-off timing in both modes
-     - open
+     - passes the early sign-off run in both modes (CI); whole-run timing open
    * - DR-8
      - serious
      - The band from 140 to 200 um held about 19,400 cells (2,790 um²) in 3,700 um² beside the fine delay line, 75%
        full against an average of 48%.
      - The bands are sized from the synthesized cell area, and the fine assignment sits beside the fine tables.
      - placement run with its congestion map and layout picture, floorplan check
-     - open
+     - placed picture shows even bands (run 05); congestion map open
    * - DR-9
      - minor
      - A threshold written between detection and weighting gives a peak detected at T = 0.5 a weight computed with
@@ -103,7 +103,7 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
        time is about 330 ps, not the 240 ps that the 10% derate gives.
      - Read data is registered straight out of the macro, and the RTL plans for 330 ps.
      - sign-off timing at SS, at least 90 ps of slack on the SRAM read paths
-     - open
+     - +568.7 ps at placement with ideal clocks (run 03); after the tree open
    * - DR-12
      - minor
      - The local-maximum test of the fine phase 3 point needs the next sample's phase 0 point, which the fine budget
@@ -116,14 +116,14 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
      - 272 x 68 um is the core, so with its margin the die is 274 x 70 um, which is not 4:1.
      - The die is 4:1, and the core is derived from it.
      - floorplan check of the outline
-     - floorplan built 4:1, check pending
+     - passes (floorplan check in CI, die 280.80 x 70.20 um)
    * - DR-14
      - minor
      - The SRAM inputs need about two hold buffers each at FF, and they cannot be placed inside a halo, which is a
        keep-out.
      - The channels just outside the halos are kept free for them.
      - sign-off hold at FF after clock tree synthesis, at the SRAM pins
-     - open
+     - open (hold after the clock tree not yet run on the closed placement)
    * - DR-15
      - serious
      - After a core reset the coarse delay line still holds samples from before it. With only the output forced, the

@@ -180,7 +180,7 @@ The die comes from the floorplan stage of the flow. The layout, timing and power
      - 925,074
    * - die
      - 4:1, 52% starting utilization
-     - 276.48 x 69.12 um, 51.3%
+     - 280.80 x 70.20 um, 51.8% (commit 9a784c2)
    * - setup at SS, ``clk`` and ``hclk``
      - 941 ps and 2.5 ns
      - pending

@@ -746,40 +746,42 @@ rows) on each side. The die is fixed at RTL freeze.
 The units are placed west to east in data-flow order, in five bands. Each band is a placement region over the full
 core height, less the macro keep-outs in it and a spine along the block. The band widths are set from the synthesized
 cell area (buffers left out) so that every band is filled to the same utilization of its free area, which comes to
-50.0%.
+50.7%.
 
-.. list-table:: Bands (die x coordinate)
+.. list-table:: Bands (die x coordinate, flow of commit 9a784c2)
    :header-rows: 1
    :widths: 16 56 14 14
 
    * - x (um)
      - Contents
-     - Cells
+     - Cell area (um2)
      - Macros
-   * - 1.08 to 15.23
+   * - 1.08 to 14.80
      - reset synchronizer, AHB slave, handshake, registers, table loader
-     - 3,397
+     - 458.2
      - none
-   * - 15.23 to 59.67
+   * - 14.80 to 58.00
      - coarse detector, reciprocal root, weight, assignment, coarse delay line
-     - 9,098
+     - 1,219.7
      - 1
-   * - 59.67 to 110.75
+   * - 58.00 to 107.73
      - coarse tables 0 and 1 with their allocators between them, coarse combine
-     - 8,433
+     - 1,107.9
      - 2
-   * - 110.75 to 222.97
+   * - 107.73 to 228.58
      - interpolator, fine detector, reciprocal root, weight, fine delay line
-     - 26,058
+     - 3,850.7
      - 1
-   * - 222.97 to 275.40
+   * - 228.58 to 279.72
      - fine assignment, fine tables 0 and 1 with their allocators between them, fine combine
-     - 8,749
+     - 1,153.6
      - 2
 
-The spine is a strip of eight rows (2.16 um) across the whole core, just above the tallest macro keep-out (y from
-44.28 to 46.44 um). It holds the cells that serve every band: the ingress with its input register at the west pins,
-its enable tree and its output register at the east pins, the reset tree and the two zero-forcing counters.
+The spine is a strip of eight rows (2.16 um) along the north core edge (y from 66.96 to 69.12 um). It holds the
+cells that serve every band: the ingress with its input register at the west pins, its enable tree and its output
+register at the east pins, the reset tree and the two zero-forcing counters. It lies on the north edge so that each
+band is one piece from the macros up, because the placer sees only the bounding box of a region. Each macro belongs
+to its band's placement group, so global placement treats it as an obstacle and puts no cells over it.
 
 All macros stand against the south core edge. Each delay line stands at the east end of its band in R0, with its pins
 facing west toward its own write and read registers. The pulse tables of a band stand in pairs that face each other
@@ -810,18 +812,18 @@ Core and die
 ------------
 
 The six macros cover 1,919.5 um² (four at 351.1 um², one at 280.9 um² and one at 234.1 um²), and synthesis gives
-7,498.0 um² of cells. At 52% utilization of the core, macros included, the core needs
+7,899.0 um² of cells (commit 07d2933). At 52% utilization of the core, macros included, the core needs
 
 .. code-block:: text
 
-   (7,498.0 + 1,919.5) / 0.52 = 18,110.6 um²
+   (7,899.0 + 1,919.5) / 0.52 = 18,881.7 um²
 
 With a die of height H and width 4H and a margin of 1.08 um, the core is (4H - 2.16) x (H - 2.16). Solving for
-18,110.6 um² gives H = 68.64 um. The core height is then rounded up to whole pairs of rows (0.54 um), so that the
-power rails start and end alike. This gives a core of 274.32 x 66.96 um (248 rows) in a die of 276.48 x 69.12 um,
-at 51.3% utilization.
+18,881.7 um² gives H = 70.05 um. The core height is then rounded up to whole pairs of rows (0.54 um), so that the
+power rails start and end alike. This gives a core of 278.64 x 68.04 um (252 rows) in a die of 280.80 x 70.20 um,
+at 51.8% utilization.
 
-The tallest macro is 42.0 um, which leaves 24.96 um of the core above the macro row. The six macros are 50.16 um wide
+The tallest macro is 42.0 um, which leaves 26.04 um of the core above the macro row. The six macros are 50.16 um wide
 in all, far less than the core width.
 
 The densest pins are those of the AHB-Lite port, 91 on the southern 31.1 um of the west edge, one per 0.34 um against

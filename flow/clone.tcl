@@ -240,11 +240,20 @@ puts "\[cfr\] sized up $upsized registers with $strong_limit sinks or more to SD
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 check_placement -verbose
 
-# Check the sinks of every register
+# Check the sinks of every datapath register
+# A synchronizer's last stage is control, not datapath, and repair buffers its net.
 set worst 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[synchronizer_stage $inst]} {
+    set repeaters {}
+    set output [output_of $inst]
+    if {[$output getNet] ne "NULL"} {
+      puts "\[cfr\] synchronizer stage [$inst getName]: [llength [sinks_of [$output getNet] 0 repeaters]] sinks, left to repair"
+    }
     continue
   }
   set output [output_of $inst]
