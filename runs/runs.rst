@@ -2,7 +2,8 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Timing is at SS with scan flops, clock gates, 5% OCV and
+Each row is a run of the flow that decided something. The RTL commit names the RTL; the flow is the one
+committed with the run's record. Timing is at SS with scan flops, clock gates, 5% OCV and
 uncertainty, parasitics estimated from placement unless the stage says otherwise. Area is the standard-cell area
 after the last stage reached, macros excluded.
 
@@ -53,5 +54,27 @@ after the last stage reached, macros excluded.
      - 62,140
      - 10,811 (with macros)
      - 03-place-allocator-crowding.rst
+   * - 05
+     - 07d2933
+     - placement and repair
+     - -0.7
+     - -0.7
+     - not run
+     - not run
+     - not run
+     - 61,981
+     - 10,830 (with macros)
+     - 05-place-closed.rst
+   * - 06
+     - 07d2933
+     - placement, scan stitching, clock tree
+     - -0.7 placed, -60.4 after the tree
+     - -0.7 placed
+     - -106.9 (SS), -105.9 (FF) before repair
+     - not run
+     - not run
+     - 61,980
+     - 10,829 (with macros, placed)
+     - 06-clone-synchronizers-tree.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.

@@ -7,9 +7,10 @@ predistorter a constant number of valid samples later. An AHB-Lite slave on the 
 bypass and counters, and loads the pulse tables while the path is in bypass. The block is a flat ASAP7 hard macro
 for 1.0625 GHz (941 ps) at the SS corner, with two fine allocators and six SRAMs.
 
-<img src="runs/pictures/03-place-07d2933.png" alt="Placed cfr block, bands coloured west to east" width="600">
+<img src="runs/pictures/05-place-closed.png" alt="Placed cfr block, bands coloured west to east" width="600">
 
-Placed layout of run 03 (RTL 07d2933): the units in bands west to east, six SRAMs upright on the south edge.
+Placed layout of run 05 (RTL 07d2933): the units in bands west to east, six SRAMs upright on the south edge, the
+spine of shared cells along the north edge.
 
 The block is **not signed off**. Every open item stands in `signoff/pending` with its figure.
 
@@ -20,23 +21,26 @@ Figures come from the run and commit named in each row; `runs/runs.rst` has the 
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, placed | 941 ps, WNS not worse than -47 ps at placement | WNS -101.7 ps, TNS -867.5 ps | run 03, 07d2933 | open |
+| Core clock at SS, placed | 941 ps, WNS not worse than -47 ps at placement | WNS -0.7 ps, TNS -0.7 ps, one endpoint | run 06, 3eb5956 | met at placement |
+| Core clock at SS, after the tree | 941 ps | WNS -60.4 ps before repair | run 06, 3eb5956 | open |
 | Fabric clock at SS, placed | 2.5 ns | worst slack +972 ps | run 03, 07d2933 | met at placement |
-| Hold at SS and FF | met | not run (no clock tree yet) | | open |
-| Port budgets, crossings, exceptions | locked limits | `signoff --early` passes sdc, constrained, exceptions | early run on run 02's database, f28e1e2 | passes early |
-| Outline | 4:1, long side east-west | die 280.80 x 70.20 um | run 03, 07d2933 | met |
-| Starting utilization of the core | 52% | 51.8% | run 03, 07d2933 | met |
-| Pins | west and east edges only | floorplan check passes | run 03, 07d2933 | met |
-| Signal layers | M1 to M7 | placement only; routing not run | | open |
-| SLVT share | at most 28% of cells | 1.7% | run 03, 07d2933 | met |
-| Register fanout after placement | at most 24 sinks | 24 | run 03, 07d2933 | met |
-| Latency | at most 208 valid samples, constant | 206 in every bench run | CI run, bfefe9f | met |
-| Throughput | 1,000,000 ppm | 1,000,000 ppm | bench workload, bfefe9f | met |
-| Input duty of the workload | at least 925,000 ppm | 925,074 ppm | bench workload, bfefe9f | met |
-| Cells | about 50,000 | 59,870 synthesized (FINE_ALLOCATORS = 2) | run 03, 07d2933 | 20% over, recorded |
+| Hold at SS and FF | met | -106.9 ps (SS) and -105.9 ps (FF) before repair | run 06, 3eb5956 | open |
+| Port budgets, crossings, exceptions | locked limits | `signoff --early` passes sdc, constrained, exceptions | CI, 9a784c2 | passes early |
+| Outline | 4:1, long side east-west | die 280.80 x 70.20 um | run 06, 3eb5956 | met, not yet frozen |
+| Starting utilization of the core | 52% | 51.8% | run 06, 3eb5956 | met |
+| Pins | west and east edges only | floorplan check passes | CI, 9a784c2 | met |
+| Signal layers | M1 to M7 | flow set to M2 to M7; no routed database yet | | open |
+| SLVT share | at most 28% of cells | 1.1% (709 of 61,980) | run 06, 3eb5956 | met |
+| Datapath register fanout after placement | at most 24 sinks | 24 | run 06, 3eb5956 | met |
+| Scan | eight chains, seven on clk, one on hclk | stitched: 975 or 976 flops on clk, 105 on hclk | run 06, 3eb5956 | built; shift simulation on this database not run |
+| Latency | at most 208 valid samples, constant | 206 in every bench run | CI, 9a784c2 | met |
+| Throughput | 1,000,000 ppm | 1,000,000 ppm | bench workload, 9a784c2 | met |
+| Input duty of the workload | at least 925,000 ppm | 925,074 ppm | bench workload, 9a784c2 | met |
+| Cells | about 50,000 | 59,870 synthesized (FINE_ALLOCATORS = 2) | run 05, 07d2933 | 20% over, recorded |
 | Static IR drop | at most 3% per rail | not run | | open |
-| DRC, LVS, GDS | clean | not run | | open |
-| Mutants | signoff bars | 27 of 30 and 20 of 20 | CI run, bfefe9f | passes |
+| DRC, LVS, GDS | clean | not run on this design | | open |
+| Mutants | signoff bars | 27 of 30 and 20 of 20 | CI, 9a784c2 | passes |
+| Coverage | 90% of lines and branches | passes (run by hand, not in CI yet) | bf586d6 | passes |
 
 RTL freeze has not been declared, and the die outline is not yet fixed.
 
