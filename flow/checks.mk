@@ -15,10 +15,10 @@ ci_model:
 	@$(MODEL) model/gen_cases.py --output $(B)/cases > $(B)/cases.log
 	@diff -r -q tests/cases $(B)/cases
 
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and mutants
 ci_function:
-	@echo "ci: signoff lock, design, bench and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ci-function -j $(THREADS)
+	@echo "ci: signoff lock, design, bench, coverage and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci-function -j $(THREADS)
 
 # Four-state reset check, with its broken copy
 ci_xprop:
@@ -56,10 +56,12 @@ own_checks:
 	scripts/scan_shift_sim
 	CHECK_BUILD_DIR=$(B) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# The own checks run even when the sign-off run fails, and the target then fails with it.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/cfr -j $(THREADS) || true
-	$(MODEL) scripts/report_latency.py $(SIGNOFF_DIR)/cfr/report.json
-	$(MAKE) own_checks
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/cfr -j $(THREADS); status=$$?; \
+	$(MODEL) scripts/report_latency.py $(SIGNOFF_DIR)/cfr/report.json || status=1; \
+	$(MAKE) own_checks || status=1; \
+	exit $$status
 
 # Constraints, macros and supplies of the placed database
 check_placed:

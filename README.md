@@ -40,7 +40,7 @@ Figures come from the run and commit named in each row; `runs/runs.rst` has the 
 | Static IR drop | at most 3% per rail | not run | | open |
 | DRC, LVS, GDS | clean | not run on this design | | open |
 | Mutants | signoff bars | 27 of 30 and 20 of 20 | CI, 9a784c2 | passes |
-| Coverage | 90% of lines and branches | passes (run by hand, not in CI yet) | bf586d6 | passes |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | coverage run, 315566c | passes, in CI |
 
 RTL freeze has not been declared, and the die outline is not yet fixed.
 
@@ -63,9 +63,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's self test, checks that the committed cases are what `model/gen_cases.py` writes, runs
-`signoff run signoff/cfr.toml --only lock,design,bench,mutants`, takes the design through global placement,
-runs `signoff run --early` on the placed database and holds it to the floorplan and scan targets with
-`scripts/check_floorplan.tcl`, which is also shown to fail on a broken copy of the settings.
+`signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants`, runs the four-state reset check
+(`scripts/check_reset_xprop.sh`, also on a deliberately broken copy), takes the design through global and detailed placement, checks the placed database for unconstrained endpoints, constraints
+that match nothing, illegal macros and unconnected supplies (`scripts/check_placed.sh`, also shown to fail on broken
+inputs), runs `signoff run --early` on it and holds it to the floorplan and scan targets with
+`scripts/check_floorplan.tcl`, also shown to fail on a broken copy of the settings. On a clean clone it takes about
+17 minutes.
 
 Other targets: `make synth`, `make place` (through detailed placement, cloning and repair), `make signoff` (every
 stage to GDS, then the whole sign-off run and the project's own checks). Build outputs go to `build/`, which may be
