@@ -82,7 +82,7 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
        full against an average of 48%.
      - The bands are sized from the synthesized cell area, and the fine assignment sits beside the fine tables.
      - placement run with its congestion map and layout picture, floorplan check
-     - placed picture shows even bands (run 05); congestion map open
+     - placed picture shows even bands (run 05); global route has no overflow (run 06); congestion picture open
    * - DR-9
      - minor
      - A threshold written between detection and weighting gives a peak detected at T = 0.5 a weight computed with

@@ -67,11 +67,11 @@ after the last stage reached, macros excluded.
      - 05-place-closed.rst
    * - 06
      - 07d2933
-     - placement, scan stitching, clock tree
-     - -0.7 placed, -60.4 after the tree
-     - -0.7 placed
-     - -106.9 (SS), -105.9 (FF) before repair
-     - not run
+     - global route (0 overflow), before its repair
+     - -0.7 placed, -59.6 after the tree, -77.5 at global route
+     - -0.7 placed, -60.1 after the tree, -4,489.9 at global route
+     - +18.8 (SS), +8.6 (FF) after the tree; -3.9 (FF) at global route
+     - 0
      - not run
      - 61,980
      - 10,829 (with macros, placed)
