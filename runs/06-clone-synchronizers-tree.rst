@@ -66,6 +66,11 @@ After hold repair at SS and FF (5,339 hold buffers, 2,832 endpoints) and setup r
      - -60.1
      - +18.8
      - +8.6
+   * - global route repaired
+     - -4.4
+     - -19.4
+     - +18.6
+     - +9.5
 
 Hold closes at both corners once the tree is built. Setup misses after the tree on three endpoints, read from
 ``4_2_cts.odb`` with propagated clocks and the functional SDC:
@@ -91,6 +96,13 @@ from the global routes:
    [cfr] global route, ss: worst setup slack -77.5 ps, TNS -4489.9 ps, worst hold slack 13.3 ps, TNS 0.0 ps
    [cfr] global route, ff: worst setup slack 361.4 ps, TNS 0.0 ps, worst hold slack -3.9 ps, TNS -6.6 ps
 
-Not done in this run: the repair after global routing (still running when this record was written), detailed routing, the scan shift simulation on its netlist, and
+The repair of that stage then closed the rest to within 5 ps, with hold met at both corners:
+
+.. code-block:: text
+
+   [cfr] global route repaired, ss: worst setup slack -4.4 ps, TNS -19.4 ps, worst hold slack 18.6 ps, TNS 0.0 ps
+   [cfr] global route repaired, ff: worst setup slack 361.4 ps, TNS 0.0 ps, worst hold slack 9.5 ps, TNS 0.0 ps
+
+Not done in this run: detailed routing, the scan shift simulation on its netlist, and
 a sign-off run. The timing above is from the flow's own scripts with parasitics estimated from placement, not
 sign-off.

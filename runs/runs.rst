@@ -67,10 +67,10 @@ after the last stage reached, macros excluded.
      - 05-place-closed.rst
    * - 06
      - 07d2933
-     - global route (0 overflow), before its repair
-     - -0.7 placed, -59.6 after the tree, -77.5 at global route
-     - -0.7 placed, -60.1 after the tree, -4,489.9 at global route
-     - +18.8 (SS), +8.6 (FF) after the tree; -3.9 (FF) at global route
+     - global route (0 overflow) and its repair
+     - -0.7 placed, -59.6 after the tree, -4.4 after global route repair
+     - -0.7 placed, -60.1 after the tree, -19.4 after global route repair
+     - +18.6 (SS), +9.5 (FF) after global route repair
      - 0
      - not run
      - 61,980

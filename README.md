@@ -22,10 +22,10 @@ Figures come from the run and commit named in each row; `runs/runs.rst` has the 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Core clock at SS, placed | 941 ps, WNS not worse than -47 ps at placement | WNS -0.7 ps, TNS -0.7 ps, one endpoint | run 06, 3eb5956 | met at placement |
-| Core clock at SS, after the tree | 941 ps | WNS -59.6 ps after repair, worst endpoint a scan link; -77.5 ps at global route before its repair | run 06, 3eb5956 | open |
+| Core clock at SS, after the tree and global route | 941 ps | WNS -4.4 ps, TNS -19.4 ps after global route repair (flow's estimate, not sign-off) | run 06, 3eb5956 | open |
 | Global route | no overflow | 0 overflow | run 06, 3eb5956 | met |
 | Fabric clock at SS, placed | 2.5 ns | worst slack +972 ps | run 03, 07d2933 | met at placement |
-| Hold at SS and FF | met | +18.8 ps (SS) and +8.6 ps (FF) after the tree, estimated parasitics | run 06, 3eb5956 | met before routing; sign-off open |
+| Hold at SS and FF | met | +18.6 ps (SS) and +9.5 ps (FF) after global route repair, estimated parasitics | run 06, 3eb5956 | met before detailed routing; sign-off open |
 | Port budgets, crossings, exceptions | locked limits | `signoff --early` passes sdc, constrained, exceptions | CI, 9a784c2 | passes early |
 | Outline | 4:1, long side east-west | die 280.80 x 70.20 um | run 06, 3eb5956 | met, not yet frozen |
 | Starting utilization of the core | 52% | 51.8% | run 06, 3eb5956 | met |
