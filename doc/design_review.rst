@@ -5,7 +5,8 @@ rudderfish-cfr design review
 Before design work began, the architecture was checked against the requirements by working concrete cases through it
 step by step and recomputing its budgets. Only faults that could be shown with a failing case are recorded. Each
 fault below is fixed in the Specification and names the testbench run or sign-off check that must show the fix.
-DR-15 to DR-17 were found on a second pass through the specification.
+DR-15 to DR-17 were found on a second pass through the specification, and DR-18 and DR-19 by the sign-off gate-level
+simulation and RTL comparison of the first routed layout.
 
 A fault is serious when it would give a wrong output, a hang, a lost access, a missed requirement or a sign-off check
 that cannot pass, and minor otherwise. A row stays open until its run or check has shown the fix. The testbench runs
@@ -151,5 +152,26 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
        the clear has been clocked into all allocators.
      - ``dr10_bypass_stopped``
      - passes (bench, commit 7569994)
+   * - DR-18
+     - serious
+     - After power-up, the tables are loaded and BYPASS is cleared before any sample arrives. The units take the
+       ingress sample register at each step, so their first step takes it as sample -1, and it still holds its
+       power-up value. The coarse detector reports a peak there, and the first outputs carry a pulse that the model
+       does not have. The bench starts every register at 0 and did not show it; the sign-off gate-level simulation,
+       which starts from random values, failed seven of the eleven runs on the synthesized netlist, and the RTL bench
+       failed in the same way from random starts.
+     - The sample register has a reset, from its own copy of the core reset, so sample -1 is 0 as the
+       specification requires.
+     - sign-off gate-level simulation from random starts; the eleven runs on the RTL from random and all-ones starts
+     - passes on the RTL from two random starts and all ones (all eleven runs); gate level open until the next layout
+   * - DR-19
+     - serious
+     - The table loader's stage registers were unpacked arrays. In the synthesized netlist their flops carry one index
+       over the whole array. In the RTL comparison 55 of the RTL's flops found no partner, 43 of them in these arrays.
+       The comparison then reported the loader's return data and stage valids, and the table macros' enables, as
+       different from the RTL, and left every register behind the tables unproved.
+     - The stage registers are packed arrays, whose flops keep their names from the RTL to the netlist.
+     - sign-off RTL comparison of the final netlist
+     - open until the next layout
 
 The remaining testbench runs, ``workload`` and ``registers``, cover normal operation and the register map.

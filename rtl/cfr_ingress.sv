@@ -91,17 +91,26 @@ module cfr_ingress #(
   end
 
   // Register the sample for the units
+  // The units take this register at each step, so at their first step after a core reset it
+  // stands for sample -1 and must be 0. Its own copy of the reset clears it, one edge after the
+  // core reset and before the first step.
   logic sample_clk;
+  logic sample_reset;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sample_reset <= rst;
+  end
 
   cfr_clock_gate u_gate_sample (
     .clk        (clk),
-    .enable     (en_all[LEAVES]),
+    .enable     (en_all[LEAVES] | sample_reset),
     .test_enable(scan_en),
     .gated_clk  (sample_clk)
   );
 
   always_ff @(posedge sample_clk) begin
-    sample <= leaf_data;
+    sample <= sample_reset ? '0 : leaf_data;
   end
 
   // Carry the result to the east edge

@@ -23,14 +23,15 @@ module cfr_table_loader #(
   input  logic [32*TABLES-1:0]  load_rdata
 );
 
-  logic [TABLES-1:0] stage_valid [LOAD_STAGES];
-  logic              stage_write [LOAD_STAGES];
-  logic [7:0]        stage_addr [LOAD_STAGES];
-  logic [31:0]       stage_wdata [LOAD_STAGES];
-  logic [TABLES-1:0] held_select;
-  logic [READ_LATENCY-1:0] read_wait;
-  logic              return_valid [LOAD_STAGES];
-  logic [31:0]       return_data [LOAD_STAGES];
+  // The stage registers are packed arrays, so that each flop keeps one name from the RTL to the netlist.
+  logic [LOAD_STAGES-1:0][TABLES-1:0] stage_valid;
+  logic [LOAD_STAGES-1:0]             stage_write;
+  logic [LOAD_STAGES-1:0][7:0]        stage_addr;
+  logic [LOAD_STAGES-1:0][31:0]       stage_wdata;
+  logic [TABLES-1:0]                  held_select;
+  logic [READ_LATENCY-1:0]            read_wait;
+  logic [LOAD_STAGES-1:0]             return_valid;
+  logic [LOAD_STAGES-1:0][31:0]       return_data;
   logic [31:0]       selected_rdata;
   logic              refused;
 
