@@ -40,5 +40,8 @@ foreach corner $corners {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} \
     > $reports/6_final_hold_$corner.txt
 }
+# SRAM read paths and hold at the SRAM inputs (Design review, DR-11 and DR-14)
+source flow/report_sram.tcl
+report_sram_paths 6_final $corners $reports
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/6_final_limits.txt
 report_design_area

@@ -49,7 +49,7 @@ FILL_SETTINGS = FILL_CELLS
 
 # Final database and views
 export PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL)
-FINAL_SETTINGS = ROUTE_CORNERS PHYSICAL_CELLS RCX_RULES
+FINAL_SETTINGS = ROUTE_CORNERS PHYSICAL_CELLS RCX_RULES SRAM_CLOCK_PINS
 
 # GDS merge
 KLAYOUT ?= klayout
@@ -57,6 +57,11 @@ export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export GDS_ALLOW_EMPTY = fake.*
 GDS_SETTINGS = KLAYOUT_TECH GDS_FILES GDS_ALLOW_EMPTY TECH_LEF CELL_LEFS MACRO_LEFS
+
+# Routed wire density map
+export DENSITY_LAYERS = M2 M3 M4 M5 M6 M7
+export DENSITY_TILE_UM = 4.32
+DENSITY_SETTINGS = DENSITY_LAYERS DENSITY_TILE_UM KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS
 
 # Hand-off views
 HANDOFF_CORNERS = ss tt ff
@@ -68,9 +73,9 @@ export ECO_SETUP_MARGIN = 0
 ECO_SETTINGS = ROUTE_CORNERS ECO_SPEF_DIR ECO_SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
 	DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS RCX_RULES
 
-.PHONY: route scan_stitch cts global_route detail_route fill final gds handoff eco scan_sim
+.PHONY: route scan_stitch cts global_route detail_route fill final gds density handoff eco scan_sim
 
-route: gds
+route: gds density
 
 # Inputs of the stages that load both corners
 CORNER_INPUTS = flow/load_corners.tcl $(SDC_FUNC) constraints/cfr_interface.sdc
@@ -115,13 +120,21 @@ $(B)/5_3_fill.odb: $(call hashes,$(B)/5_2_route.odb flow/fill.tcl $(OPENROAD_INP
 # Final database, DEF, netlist, SDC, parasitics and abstract
 final: $(B)/6_final.odb
 $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc $(B)/6_final.spef $(B)/6_final.lef &: \
-		$(call hashes,$(B)/5_3_fill.odb flow/final.tcl $(CORNER_INPUTS)) $(B)/settings/FINAL.txt
+		$(call hashes,$(B)/5_3_fill.odb flow/final.tcl flow/report_sram.tcl $(CORNER_INPUTS)) $(B)/settings/FINAL.txt
 	$(call run_openroad,6_final,final)
 
 # GDS
 gds: $(B)/6_final.gds
 $(B)/6_final.gds: $(call hashes,$(B)/6_final.def flow/gds.py) $(B)/settings/GDS.txt
 	$(call run_klayout,6_gds,$(B)/6_final.def)
+
+# Routed wire density map
+density: $(B)/6_wire_density.png
+$(B)/6_wire_density.png: $(call hashes,$(B)/6_final.def flow/density.py) $(B)/settings/DENSITY.txt
+	@mkdir -p $(B)/logs $(B)/reports
+	@echo "density: running flow/density.py, log $(B)/logs/6_density.log"
+	@$(KLAYOUT) -zz -r flow/density.py > $(B)/logs/6_density.log 2>&1 || (tail -25 $(B)/logs/6_density.log; false)
+	@grep -h "^\[cfr\]" $(B)/logs/6_density.log | grep -v "^\[cfr\] M[0-9]" || true
 
 # Hand-off views
 # Each timing view is written in a session with its corner alone, because with several loaded every view gets

@@ -84,12 +84,12 @@ set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $floorplan
 set start_block [[$start_db getChip] getBlock]
 
-# Starting utilization of the core, macros included
+# Utilization of the core, macros included, taps and filler cells left out
 proc core_utilization {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match TAPCELL* [$master getName]]} {
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
       continue
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]

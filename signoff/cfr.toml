@@ -4,10 +4,14 @@ include = "signoff/cfr.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder; make signoff builds into build/cfr, and -D build=FOLDER judges another build.
+[vars]
+build = "build/cfr"
+
 [files]
-synth = "build/cfr/1_synth.v"
-odb = "build/cfr/6_final.odb"
-gds = "build/cfr/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -91,6 +95,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the physical flow"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike and IDLE and BUSY alike, so only ahb_htrans[1] is read (Interface, AHB slave)"
+
+# Clock-domain crossings
+# Register accesses cross by a four-phase handshake (Specification, Handshake across resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.request"]
+reason = "access request level from the bus clock, held until the acknowledge is seen; two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.ready", "u_handshake.acknowledge"]
+reason = "ready and acknowledge levels from clk; two flops on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.payload_write", "u_handshake.payload_addr", "u_handshake.payload_wdata"]
+reason = "payload loaded with the request and held until the core has seen the request fall; clk captures it on take, which follows the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.held_error", "u_handshake.held_rdata"]
+reason = "response held from the core's done until the next access; hclk captures it on finish, which follows the synchronised acknowledge"
+
+# The core reset is asserted asynchronously and leaves through a two-flop synchronizer on clk. Scan has no reset
+# bypass, so shift mode sees the same structure.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_q"]
+reason = "raw core reset into the reset synchronizer, in every mode"
 
 # Activity for power
 [power]
