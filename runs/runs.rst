@@ -76,5 +76,16 @@ after the last stage reached, macros excluded.
      - 61,980
      - 10,829 (with macros, placed)
      - 06-clone-synchronizers-tree.rst
+   * - 07
+     - 07d2933, then 1d03ecd
+     - sign-off logic checks on run 06's global route netlist, then on run 08's placement
+     - not timed
+     -
+     -
+     -
+     -
+     - 61,980 / 62,369
+     -
+     - 07-logic-checks-random-start.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.
