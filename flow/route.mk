@@ -31,7 +31,9 @@ CTS_SETTINGS = ROUTE_CORNERS CLOCK_PORTS SRAM_CLOCK_PINS CLOCK_WIRE_LAYER CTS_RO
 	CTS_MAX_UTILIZATION HOLD_MARGIN REPAIR_TNS_PERCENT MAX_DISPLACEMENT DONT_USE
 
 # Global route
-export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Capacity taken off each layer: most off M2 and M3, which take the cells' pin access and held 66% of the detailed
+# wiring with a flat 0.25 (run 08), so that global routes go up to M4 to M7.
+export ROUTING_ADJUSTMENTS = M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15
 export CONGESTION_ITERATIONS = 50
 export ROUTE_SETUP_MARGIN = 0
 export ROUTE_MAX_UTILIZATION = 80

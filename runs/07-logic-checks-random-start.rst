@@ -48,7 +48,7 @@ Equivalence between the synthesized and the routed netlist holds. Three findings
 * **Lists.** ``ahb_htrans[0]`` is unread by design and is listed under ``[[allow]]``; the crossings are listed under
   ``[[crossing]]`` (the four handshake registers and the reset synchronizer, in both modes).
 
-The same checks on the new RTL, with the detailed placement of the full run in ``build/cfr`` (RTL 1d03ecd, flow
+The same checks on the new RTL, with the detailed placement of run 09 in ``build/cfr`` (RTL 1d03ecd, flow
 7f507ec; the clone stage's ``3_3_clone.odb`` copied to ``build/pre2`` as the final netlist, scan flops swapped but
 not yet stitched):
 

@@ -78,7 +78,7 @@ after the last stage reached, macros excluded.
      - 06-clone-synchronizers-tree.rst
    * - 07
      - 07d2933, then 1d03ecd
-     - sign-off logic checks on run 06's global route netlist, then on run 08's placement
+     - sign-off logic checks on run 06's global route netlist, then on run 09's placement
      - not timed
      -
      -
