@@ -49,10 +49,33 @@ missing = [name for name in layers if name not in pitch or name not in width]
 if missing:
     raise SystemExit(f"[cfr] error: no pitch or width for {missing} in the technology LEF")
 
-# Macro outlines, taken before the cells are emptied
-macros = [instance.dbbox() for instance in top.each_inst() if instance.cell.name.startswith("fake")]
+# Macro outlines, from the macros' LEF sizes and their places in the DEF
+sizes = {}
+for path in os.environ["MACRO_LEFS"].split():
+    name = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+macros = []
+with open(def_file) as text:
+    units = None
+    for line in text:
+        words = line.split()
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = float(words[3])
+        elif len(words) >= 9 and words[0] == "-" and words[2] in sizes and words[4] in ("FIXED", "PLACED"):
+            x, y = float(words[6]) / units, float(words[7]) / units
+            size_x, size_y = sizes[words[2]]
+            if words[9] in ("E", "W", "FE", "FW"):
+                size_x, size_y = size_y, size_x
+            macros.append(pya.DBox(x, y, x + size_x, y + size_y))
 if not macros:
-    raise SystemExit("[cfr] error: no macros in the DEF")
+    raise SystemExit("[cfr] error: no macros found in the DEF")
+print(f"[cfr] {len(macros)} macros")
 
 # Wires of each layer, flattened: the routing of the top cell only, since the cells' own shapes are cleared
 for cell in layout.each_cell():
