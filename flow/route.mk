@@ -17,7 +17,8 @@ export PLACED_CHECKPOINT = 3_4_repair.odb
 export SCAN_FLOP_CELLS = SDFH*
 export SCAN_CLOCK_CHAINS = clk 7 hclk 1
 export SYNC_FIRST_STAGE = *.stage1_q*
-SCAN_STITCH_SETTINGS = PLACED_CHECKPOINT SCAN_FLOP_CELLS SCAN_CLOCK_CHAINS SYNC_FIRST_STAGE PASS_BUFFER
+SCAN_STITCH_SETTINGS = PLACED_CHECKPOINT SCAN_FLOP_CELLS SCAN_CLOCK_CHAINS SYNC_FIRST_STAGE PASS_BUFFER CLOCK_PORTS \
+	MAX_UTILIZATION MAX_DISPLACEMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 # Clock tree
 export CLOCK_PORTS = clk hclk
@@ -93,7 +94,7 @@ endef
 
 # Scan chains
 scan_stitch: $(B)/4_1_scan.odb
-$(B)/4_1_scan.odb: $(call hashes,$(B)/$(PLACED_CHECKPOINT) flow/scan_stitch.tcl $(OPENROAD_INPUTS)) \
+$(B)/4_1_scan.odb: $(call hashes,$(B)/$(PLACED_CHECKPOINT) flow/scan_stitch.tcl $(OPENROAD_INPUTS) $(TIMING_INPUTS)) \
 		$(B)/settings/SCAN_STITCH.txt
 	$(call run_openroad,4_1_scan,scan_stitch)
 

@@ -264,9 +264,49 @@ dict for {index chain} $chains {
   add_port_buffer "scan_out${index}_buffer" $out_port $link $out_net
 }
 
-# Legalize the port buffers and power them
+# Buffer every other input port
+# Sign-off wants a buffer or pad between each port and the logic, and synthesis left gates right on the inputs.
+# The clock ports get the tree's buffers, and the scan inputs have theirs from the stitching above.
+proc port_net_name {port} {
+  return [string map {[ _ ] ""} $port]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  if {$port in $::env(CLOCK_PORTS) || [string match scan_in* $port]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set sinks [$net getITerms]
+  if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] getName] eq [$buffer_master getName]} {
+    continue
+  }
+  set inner [new_net "[port_net_name $port]_buffered"]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  add_port_buffer "[port_net_name $port]_input_buffer" $port $net $inner
+  incr port_buffers
+}
+puts "\[cfr\] input port buffers: $port_buffers"
+
+# Give scan_en its tree
+# scan_en reaches every scan flop and clock gate. The functional constraints hold it at 0, where repair leaves
+# its net alone, so it is repaired here with the case analysis lifted, and it then meets the slew and load limits
+# in shift.
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+repair_design -max_utilization $::env(MAX_UTILIZATION)
+puts "\[cfr\] buffers added by repair with scan_en free: [expr {[llength [$block getInsts]] - $before}]"
+
+# Legalize the port buffers and the tree, and power them
 global_connect
-detailed_placement
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 check_placement
 
 # Record the chains
