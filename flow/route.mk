@@ -76,9 +76,9 @@ export ECO_SETUP_MARGIN = 0
 ECO_SETTINGS = ROUTE_CORNERS ECO_SPEF_DIR ECO_SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
 	DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS RCX_RULES
 
-.PHONY: route scan_stitch cts global_route detail_route fill final gds density handoff eco scan_sim
+.PHONY: route scan_stitch cts global_route detail_route fill final gds density picture handoff eco scan_sim
 
-route: gds density
+route: gds density picture
 
 # Inputs of the stages that load both corners
 CORNER_INPUTS = flow/load_corners.tcl $(SDC_FUNC) constraints/cfr_interface.sdc
@@ -138,6 +138,13 @@ $(B)/6_wire_density.png: $(call hashes,$(B)/6_final.def flow/density.py) $(B)/se
 	@echo "density: running flow/density.py, log $(B)/logs/6_density.log"
 	@$(KLAYOUT) -zz -r flow/density.py > $(B)/logs/6_density.log 2>&1 || (tail -25 $(B)/logs/6_density.log; false)
 	@grep -h "^\[cfr\]" $(B)/logs/6_density.log | grep -v "^\[cfr\] M[0-9]" || true
+
+# Routed layout picture
+picture: $(B)/6_final.png
+$(B)/6_final.png: $(call hashes,$(B)/6_final.gds flow/picture.py)
+	@echo "picture: running flow/picture.py, log $(B)/logs/6_picture.log"
+	@$(KLAYOUT) -zz -r flow/picture.py > $(B)/logs/6_picture.log 2>&1 || (tail -25 $(B)/logs/6_picture.log; false)
+	@grep -h "^\[cfr\]" $(B)/logs/6_picture.log || true
 
 # Hand-off views
 # Each timing view is written in a session with its corner alone, because with several loaded every view gets

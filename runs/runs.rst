@@ -87,5 +87,16 @@ after the last stage reached, macros excluded.
      - 61,980 / 62,369
      -
      - 07-logic-checks-random-start.rst
+   * - 08
+     - 07d2933
+     - GDS (run 06 routed) and the whole sign-off run
+     - +12.5 (sign-off, func); shift -115,043 (unbuffered scan_en)
+     - 0 (func)
+     - +1.4 (SS), +3.8 (FF), sign-off
+     - 0
+     - 0 router, 0 deck
+     - 69,813 placed with fill
+     - 9,591 (with macros)
+     - 08-first-routed-signoff.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.
