@@ -163,7 +163,8 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
      - The sample register has a reset, from its own copy of the core reset, so sample -1 is 0 as the
        specification requires.
      - sign-off gate-level simulation from random starts; the eleven runs on the RTL from random and all-ones starts
-     - passes on the RTL from two random starts and all ones (all eleven runs); gate level open until the next layout
+     - passes on the RTL from two random starts and all ones (all eleven runs, sign-off's bench build run by hand
+       with Verilator's random reset, not in CI); gate level open until the next layout
    * - DR-19
      - serious
      - The table loader's stage registers were unpacked arrays. In the synthesized netlist their flops carry one index

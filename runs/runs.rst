@@ -96,7 +96,7 @@ after the last stage reached, macros excluded.
      - 0
      - 0 router, 0 deck
      - 69,813 placed with fill
-     - 9,591 (with macros)
+     - 9,591
      - 08-first-routed-signoff.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.
