@@ -811,15 +811,16 @@ Sizes and margins
 Core and die
 ------------
 
-The six macros cover 1,919.5 um² (four at 351.1 um², one at 280.9 um² and one at 234.1 um²), and synthesis gives
-7,899.0 um² of cells (commit 07d2933). At 52% utilization of the core, macros included, the core needs
+The six macros cover 1,919.5 um² (four at 351.1 um², one at 280.9 um² and one at 234.1 um²), and synthesis of the
+frozen RTL gives 7,900.0 um² of cells (commit 1d03ecd). At 52% utilization of the core, macros included, the core
+needs
 
 .. code-block:: text
 
-   (7,899.0 + 1,919.5) / 0.52 = 18,881.7 um²
+   (7,900.0 + 1,919.5) / 0.52 = 18,883.7 um²
 
 With a die of height H and width 4H and a margin of 1.08 um, the core is (4H - 2.16) x (H - 2.16). Solving for
-18,881.7 um² gives H = 70.05 um. The core height is then rounded up to whole pairs of rows (0.54 um), so that the
+18,883.7 um² gives H = 70.06 um. The core height is then rounded up to whole pairs of rows (0.54 um), so that the
 power rails start and end alike. This gives a core of 278.64 x 68.04 um (252 rows) in a die of 280.80 x 70.20 um,
 at 51.8% utilization.
 
