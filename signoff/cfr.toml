@@ -4,14 +4,16 @@ include = "signoff/cfr.limits.toml"
 design = "design.json"
 patience = 4
 
-# The build folder; make signoff builds into build/cfr, and -D build=FOLDER judges another build.
+# The build folder and the final database's stem; make signoff builds into build/cfr, and -D build=FOLDER
+# judges another build, -D final=7_eco the database after the timing ECO.
 [vars]
 build = "build/cfr"
+final = "6_final"
 
 [files]
 synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
+odb = "$build/$final.odb"
+gds = "$build/$final.gds"
 
 [[mode]]
 name = "func"
