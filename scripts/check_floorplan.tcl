@@ -226,12 +226,37 @@ foreach net [$block getNets] {
 }
 result [expr {$high == 0}] "routing layers" "$high supply shapes above M7"
 
-# Scan flops: every flop is an SDFH with its enable on scan_en
+# Nets that a net reaches through buffers, inverters and delay cells (repair and port buffers), the net included
+proc repeated_nets {net} {
+  set reached [list $net]
+  for {set index 0} {$index < [llength $reached]} {incr index} {
+    foreach iterm [[lindex $reached $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $reached [$output getNet]] < 0} {
+          lappend reached [$output getNet]
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+# Scan flops: every flop is an SDFH with its enable on scan_en or its tree
 set flops 0
 set plain 0
 set loose 0
 set stitched 0
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable {}
+foreach net [repeated_nets [[$block findBTerm scan_en] getNet]] {
+  dict set scan_enable [$net getName] 1
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
@@ -243,7 +268,8 @@ foreach inst [$block getInsts] {
     puts "     [$inst getName] is a [$master getName]"
     continue
   }
-  if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL" || ![dict exists $scan_enable [$enable getName]]} {
     incr loose
   }
   if {[[$inst findITerm SI] getNet] ne "NULL"} {
@@ -251,7 +277,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {$flops > 0 && $plain == 0}] "scan flop types" "$flops flops, $plain without a scan twin"
-result [expr {$loose == 0}] "scan enable" "$loose scan flops with SE off scan_en"
+result [expr {$loose == 0}] "scan enable" "$loose scan flops with SE off scan_en and its buffers"
 
 # Clock port behind a clock pin, through clock gates and clock buffers
 proc clock_root {net} {
@@ -277,7 +303,7 @@ proc clock_root {net} {
   return unknown
 }
 
-# Scan chains, once stitched: each runs from scan_in[i] to scan_out[i] on one clock
+# Scan chains, once stitched: each runs from scan_in[i] to scan_out[i] on one clock, through buffers
 if {$stitched == 0} {
   puts "SKIP scan chains            not stitched in this checkpoint (stitching follows placement)"
 } else {
@@ -288,14 +314,21 @@ if {$stitched == 0} {
     set clocks {}
     set ended 0
     while {$length <= $flops} {
+      # Follow the link through the port, repair and hold buffers to the next scan input or the scan output
       set next NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
+      set ports {}
+      foreach link [repeated_nets $net] {
+        foreach iterm [$link getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            set next [$iterm getInst]
+          }
+        }
+        foreach bterm [$link getBTerms] {
+          lappend ports [$bterm getName]
         }
       }
       if {$next eq "NULL"} {
-        set ended [expr {[lsearch [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0}]
+        set ended [expr {[lsearch -exact $ports "scan_out\[$chain\]"] >= 0}]
         break
       }
       incr length
