@@ -50,14 +50,25 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair the last setup and hold misses
+# Repair the last slew, setup and hold misses
+# Slew first, since sign-off's extraction found slow edges that the estimate before routing did not.
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+repair_design -max_utilization $::env(ROUTE_MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
   -max_utilization $::env(ROUTE_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(ROUTE_MAX_UTILIZATION)
+
+# Repair hold on the scan enable pins as shift mode times them
+# The functional constraints hold scan_en at 0, so its paths are untimed here. Shift mode times scan_en from its
+# port at the core clock's mean arrival with an earliest arrival of 0; hold at a register does not depend on the
+# period, so that earliest arrival is given here and hold is repaired on those paths alone.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(ROUTE_MAX_UTILIZATION)
+read_sdc $::env(SDC_FUNC)
 
 # Place the new and resized cells
 # Lock every unchanged cell, so that only the cells of the ECO move.
