@@ -98,5 +98,16 @@ after the last stage reached, macros excluded.
      - 69,813 placed with fill
      - 9,591
      - 08-first-routed-signoff.rst
+   * - 09
+     - 1d03ecd
+     - GDS and the whole sign-off run
+     - +8.8 (sign-off, func SS)
+     - 0
+     - +2.9 func FF; -3.1 shift FF (one scan enable pin)
+     - 0
+     - 0 router, 0 deck
+     - 70,347 placed with fill
+     - 9,685
+     - 09-frozen-rtl-full-run.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.
