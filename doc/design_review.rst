@@ -10,7 +10,7 @@ simulation and RTL comparison of the first routed layout.
 
 A fault is serious when it would give a wrong output, a hang, a lost access, a missed requirement or a sign-off check
 that cannot pass, and minor otherwise. A row stays open until its run or check has shown the fix. The testbench runs
-were made at commit 7569994, where all eleven pass. The layout and timing runs are still pending.
+were made at commit 7569994, where all eleven pass. The layout and timing rows name their runs.
 
 .. list-table::
    :header-rows: 1
@@ -76,14 +76,17 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
        every scan-enable and clock-gate test pin is then untimed, and sign-off refuses the constraints.
      - ``scan_en`` is a timed input in ``shift``, with case analysis in ``func`` only.
      - sign-off timing in both modes
-     - passes the early sign-off run in both modes (CI); whole-run timing open
+     - shift timed in the whole sign-off runs: failed in run 08 on an unbuffered ``scan_en`` (fixed by its tree at
+       scan stitching); run 09 met shift setup (+5.36 ns) and missed hold at one scan enable pin by 3.1 ps at FF,
+       repaired by the ECO stage (run 10)
    * - DR-8
      - serious
      - The band from 140 to 200 um held about 19,400 cells (2,790 um²) in 3,700 um² beside the fine delay line, 75%
        full against an average of 48%.
      - The bands are sized from the synthesized cell area, and the fine assignment sits beside the fine tables.
      - placement run with its congestion map and layout picture, floorplan check
-     - placed picture shows even bands (run 05); global route has no overflow (run 06); congestion picture open
+     - passes: even bands in the placed picture (run 05); no global-route overflow and no detailed-route marker
+       (runs 08 and 09); routed wire density map of run 09: median 31.3%, highest 70.7% of a tile's tracks
    * - DR-9
      - minor
      - A threshold written between detection and weighting gives a peak detected at T = 0.5 a weight computed with
@@ -104,7 +107,8 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
        time is about 330 ps, not the 240 ps that the 10% derate gives.
      - Read data is registered straight out of the macro, and the RTL plans for 330 ps.
      - sign-off timing at SS, at least 90 ps of slack on the SRAM read paths
-     - +568.7 ps at placement with ideal clocks (run 03); after the tree open
+     - passes: +506.1 ps or more on every SRAM read path at SS after routing (final stage report, run 09), and
+       sign-off setup met at SS
    * - DR-12
      - minor
      - The local-maximum test of the fine phase 3 point needs the next sample's phase 0 point, which the fine budget
@@ -124,7 +128,8 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
        keep-out.
      - The channels just outside the halos are kept free for them.
      - sign-off hold at FF after clock tree synthesis, at the SRAM pins
-     - open (hold after the clock tree not yet run on the closed placement)
+     - passes: hold at the SRAM inputs +9.2 ps or more, worst over SS and FF (final stage report, run 09), and
+       sign-off hold met in func at FF (+2.9 ps)
    * - DR-15
      - serious
      - After a core reset the coarse delay line still holds samples from before it. With only the output forced, the
@@ -163,8 +168,9 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
      - The sample register has a reset, from its own copy of the core reset, so sample -1 is 0 as the
        specification requires.
      - sign-off gate-level simulation from random starts; the eleven runs on the RTL from random and all-ones starts
-     - passes on the RTL from two random starts and all ones (all eleven runs, sign-off's bench build run by hand
-       with Verilator's random reset, not in CI); gate level open until the next layout
+     - passes: all eleven runs on the synthesized and the final netlist from three random starts and all ones
+       (sign-off gate-level simulation, run 09); on the RTL from two random starts and all ones by hand (sign-off's
+       bench build with Verilator's random reset, not in CI)
    * - DR-19
      - serious
      - The table loader's stage registers were unpacked arrays. In the synthesized netlist their flops carry one index
@@ -173,6 +179,6 @@ were made at commit 7569994, where all eleven pass. The layout and timing runs a
        different from the RTL, and left every register behind the tables unproved.
      - The stage registers are packed arrays, whose flops keep their names from the RTL to the netlist.
      - sign-off RTL comparison of the final netlist
-     - open until the next layout
+     - passes (run 09; 492 of 22,078 points rest on random cycles, as the check notes)
 
 The remaining testbench runs, ``workload`` and ``registers``, cover normal operation and the register map.
