@@ -15,7 +15,7 @@ RTL 1d03ecd (the ingress sample reset and the packed loader arrays of run 07) th
 
    make route                    (synthesis to the tree, then stopped in global route)
    make route -o ... -o build/cfr/3_4_repair.odb     (from scan stitching, after commit dd3a2f0)
-   signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 --record
+   signoff run signoff/cfr.toml --out build/signoff/cfr -j 8 --record      (at commit 43166f0)
 
 Stages
 ------

@@ -7,45 +7,64 @@ predistorter a constant number of valid samples later. An AHB-Lite slave on the 
 bypass and counters, and loads the pulse tables while the path is in bypass. The block is a flat ASAP7 hard macro
 for 1.0625 GHz (941 ps) at the SS corner, with two fine allocators and six SRAMs.
 
-<img src="runs/pictures/05-place-closed.png" alt="Placed cfr block, bands coloured west to east" width="600">
+<img src="runs/pictures/09-routed-1d03ecd.png" alt="Routed cfr block, M2 to M7" width="600">
 
-Placed layout of run 05 (RTL 07d2933): the units in bands west to east, six SRAMs upright on the south edge, the
-spine of shared cells along the north edge.
+Routed layout of run 09 (RTL 1d03ecd): M2 to M7 of the GDS over the bands, the six SRAMs upright on the south edge.
+`runs/pictures/` also holds the placed bands (run 05) and the routed wire density map (run 09).
 
-The block is **not signed off**. Every open item stands in `signoff/pending` with its figure.
+The block is **not signed off**. The last whole sign-off run (run 09, at commit 43166f0) passes every check but two:
+122 pins over the slew limit at SS and one scan enable pin 3.1 ps short of hold in shift at FF. Both stand in
+`signoff/pending` with their figures; the ECO stage that repairs them (run 10) had not finished when this was
+written.
 
 ## Targets and results
 
-Figures come from the run and commit named in each row; `runs/runs.rst` has the records. "Open" items are in
-`signoff/pending` or, for targets that `signoff` does not measure, listed here.
+Figures come from the run and commit named in each row; `runs/runs.rst` has the records, and `runs/signoff.csv`
+the figures of the last whole sign-off run. Open items stand in `signoff/pending`; targets that `signoff` does not
+measure are listed here.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, placed | 941 ps, WNS not worse than -47 ps at placement | WNS -0.7 ps, TNS -0.7 ps, one endpoint | run 06, 3eb5956 | met at placement |
-| Core clock at SS, after the tree and global route | 941 ps | WNS -4.4 ps, TNS -19.4 ps after global route repair (flow's estimate, not sign-off) | run 06, 3eb5956 | open |
-| Global route | no overflow | 0 overflow | run 06, 3eb5956 | met |
-| Fabric clock at SS, placed | 2.5 ns | worst slack +972 ps | run 03, 07d2933 | met at placement |
-| Hold at SS and FF | met | +18.6 ps (SS) and +9.5 ps (FF) after global route repair, estimated parasitics | run 06, 3eb5956 | met before detailed routing; sign-off open |
-| Port budgets, crossings, exceptions | locked limits | `signoff --early` passes sdc, constrained, exceptions | CI, 9a784c2 | passes early |
-| Outline | 4:1, long side east-west | die 280.80 x 70.20 um | run 06, 3eb5956 | met, not yet frozen |
-| Starting utilization of the core | 52% | 51.8% | run 06, 3eb5956 | met |
-| Pins | west and east edges only | floorplan check passes | CI, 9a784c2 | met |
-| Signal layers | M1 to M7 | flow set to M2 to M7; no routed database yet | | open |
-| SLVT share | at most 28% of cells | 1.1% (709 of 61,980) | run 06, 3eb5956 | met |
-| Datapath register fanout after placement | at most 24 sinks | 24 | run 06, 3eb5956 | met |
-| Scan | eight chains, seven on clk, one on hclk | stitched: 975 or 976 flops on clk, 105 on hclk | run 06, 3eb5956 | built; shift simulation on this database not run |
-| Latency | at most 208 valid samples, constant | 206 in every bench run | CI, 9a784c2 | met |
-| Throughput | 1,000,000 ppm | 1,000,000 ppm | bench workload, 9a784c2 | met |
-| Input duty of the workload | at least 925,000 ppm | 925,074 ppm | bench workload, 9a784c2 | met |
-| Cells | about 50,000 | 59,870 synthesized (FINE_ALLOCATORS = 2) | run 05, 07d2933 | 20% over, recorded |
-| Static IR drop | at most 3% per rail | not run | | open |
-| DRC, LVS, GDS | clean | not run on this design | | open |
-| Mutants | signoff bars | 27 of 30 and 20 of 20 | CI, 9a784c2 | passes |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | coverage run, 315566c | passes, in CI |
-
-RTL freeze has not been declared, and the die outline is not yet fixed.
+| Core clock, setup at SS | 941 ps | +8.8 ps (func SS), +254.4 ps (TT), +345.6 ps (FF) | run 09, 43166f0 | met |
+| Scan shift, setup | 10 ns on both clocks | +5,361.8 ps (shift SS) | run 09, 43166f0 | met |
+| Hold, func | 0 ps or more at SS, TT and FF | +5.0 / +3.5 / +2.9 ps | run 09, 43166f0 | met |
+| Hold, shift | 0 ps or more at SS, TT and FF | +1.6 / -1.4 / -3.1 ps, one scan enable pin | run 09, 43166f0 | open, in `signoff/pending` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 122 pins over 320 ps at SS, worst 409.8 ps; capacitance and port buffers pass | run 09, 43166f0 | open, in `signoff/pending` |
+| Global route | no overflow | 0 | run 09, 43166f0 | met |
+| Routing, DRC, LVS | clean | 0 router markers, 0 deck violations (47 of 232 windows), LVS traced clean (the kit has no LVS deck) | run 09, 43166f0 | met |
+| Static IR drop | at most 3% per rail | 1.31% (9.2 mV) | run 09, 43166f0 | met |
+| Power on the workload | reported | 46.4 mW, of it 32.5 mW in the SRAMs; leakage 0.94 mW | run 09, 43166f0 | reported |
+| SRAM read paths at SS (DR-11) | at least 90 ps of slack | +506.1 ps or more (final stage report) | run 09, 43166f0 | met |
+| Hold at the SRAM inputs (DR-14) | met at FF | +9.2 ps or more, worst of SS and FF (final stage report) | run 09, 43166f0 | met |
+| Clock tree | sign-off clock checks | latency 345 ps, skew 67 ps, slew 30.4 ps, port skew 46 ps; passes | run 09, 43166f0 | met |
+| Outline | 4:1, long side east-west | die 280.80 x 70.20 um | run 09, 1d03ecd | met, frozen |
+| Starting utilization of the core | 52% | 51.8% | run 09, 1d03ecd | met |
+| Placed utilization of the core | at most 75% (flow ceiling) | 61.2% (floorplan check, final database) | run 09, 43166f0 | met |
+| Pins | west and east edges only | 177 pins, 0 off their edge or layer | run 09, 43166f0 | met |
+| Signal layers | M1 to M7 | routed on M2 to M7; sign-off routing passes with M7 as top layer | run 09, 43166f0 | met |
+| SLVT share | at most 28% of cells | 2.4% (1,491 of 62,369) after placement repair | run 09, 1d03ecd | met |
+| Datapath register fanout after placement | at most 24 sinks | 24 | run 09, 1d03ecd | met |
+| Scan | eight chains, seven on clk, one on hclk | 6,941 flops: 976 or 977 on each clk chain, 105 on hclk; shift simulation of the final netlist passes | run 09, 43166f0 | met |
+| Latency | at most 208 valid samples, constant | 206 in every bench run (`scripts/report_latency.py`) | run 09, 43166f0 | met |
+| Throughput | 1,000,000 ppm | 1,000,000 ppm | run 09, 43166f0 | met |
+| Input duty of the workload | at least 925,000 ppm | 925,074 ppm | run 09, 43166f0 | met |
+| Gate-level simulation | every run, random starts | 22 of 22 (synthesized and final netlists) | run 09, 43166f0 | met |
+| Equivalence, RTL comparison, crossings, structure | pass | pass; 492 of 22,078 RTL points on random cycles | run 09, 43166f0 | met |
+| Cells | about 50,000; ceiling 100,000 | 59,956 synthesized (FINE_ALLOCATORS = 2) | run 09, 1d03ecd | 20% over the plan, within the ceiling |
+| Mutants | sign-off bars | 90% of 30, 100% of 20 | run 09, 43166f0 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | run 09, 43166f0 | met |
 
 The block has one level, so flat timing across a hierarchy does not apply to it.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 1d03ecd. Its last changes came from the sign-off gate-level simulation and RTL
+comparison of run 07 (Design review, DR-18 and DR-19). From here an RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
+
+The die outline is 280.80 x 70.20 um (4:1, long side east-west), with a core of 278.64 x 68.04 um (252 rows) at a
+1.08 um margin, from 51.8% starting utilization of the frozen netlist: 7,900.0 um² of cells and 1,919.5 um² of
+macros, 59,962 cells (run 09; Specification, Core and die).
 
 ## Documents
 
