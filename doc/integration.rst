@@ -116,51 +116,44 @@ of the testbench's workload run.
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed database into ``build/cfr/handoff/``. The list below is what it
-builds once the flow is complete. At this writing the flow runs through placement (``make place``), and the hand-off
-targets are still to be added.
+``make handoff`` builds the hand-off views from the final database into ``build/cfr/handoff/``. Each timing view is
+written in an OpenROAD session with its corner alone, because with several corners loaded every view gets the slow
+corner's clock-to-output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 16 42
+   :widths: 20 30 50
 
    * - View
      - File
-     - Target
      - Built from
    * - GDS
      - ``cfr.gds``
-     - ``make gds``
-     - routed database, with the kit's cell and SRAM layouts merged
+     - the final DEF, with the kit's cell layouts merged; the SRAMs are outlines with pins (the kit ships no GDS
+       for them)
    * - LEF abstract
      - ``cfr.lef``
-     - ``make lef``
-     - routed database, abstract with pins, M7 power pins and obstructions
+     - the final database, with pins, M7 supply pins and obstructions
    * - Liberty
-     - ``cfr_ss.lib``, ``cfr_ff.lib``
-     - ``make liberty``
-     - timing model of the routed block with extracted parasitics, at SS and FF
-   * - sign-off netlist
-     - ``cfr.v``
-     - ``make netlist``
-     - routed netlist with scan chains, clones and hold buffers, as checked by sign-off
+     - ``cfr_ss.lib``, ``cfr_tt.lib``, ``cfr_ff.lib``
+     - timing model of the routed block with extracted parasitics, one corner a session
    * - SPEF
-     - ``cfr_ss.spef``, ``cfr_ff.spef``
-     - ``make spef``
-     - parasitic extraction of the routed database at each corner
+     - ``cfr_ss.spef``, ``cfr_tt.spef``, ``cfr_ff.spef``
+     - extraction of the routed database
+   * - netlist
+     - ``cfr.v``
+     - the final netlist with scan chains, clones and hold buffers, as sign-off checks it
    * - SDC
-     - ``cfr_func.sdc``, ``cfr_shift.sdc``
-     - ``make sdc``
-     - the block's constraints by mode, as used for sign-off
+     - ``cfr.sdc``
+     - the functional constraints as written by the final stage; ``constraints/cfr_shift.sdc`` gives shift mode
 
-``make handoff`` builds all of them. Figures in the Liberty view that depend on the SRAM timing rest on a typical-only
-SRAM model and are estimates.
+Figures in the Liberty view that depend on the SRAM timing rest on a typical-only SRAM model and are estimates.
 
 Measured results
 ================
 
-The testbench figures come from the sign-off run of the testbench at commit 7569994, in which all eleven runs pass.
-The die comes from the floorplan stage of the flow. The layout, timing and power checks are still pending.
+The figures below come from the whole sign-off run of run 09 (RTL 1d03ecd, sign-off at commit 43166f0); the README
+keeps the table of every target, and ``runs/runs.rst`` the records.
 
 .. list-table::
    :header-rows: 1
@@ -180,25 +173,31 @@ The die comes from the floorplan stage of the flow. The layout, timing and power
      - 925,074
    * - die
      - 4:1, 52% starting utilization
-     - 280.80 x 70.20 um, 51.8% (commit 9a784c2)
+     - 280.80 x 70.20 um, 51.8%, frozen with the RTL at commit 1d03ecd
    * - setup at SS, ``clk`` and ``hclk``
      - 941 ps and 2.5 ns
-     - pending
-   * - hold at SS and FF
+     - +8.8 ps, the worst over both clocks
+   * - hold, functional mode, at SS, TT and FF
      - no violations
-     - pending
+     - +5.0, +3.5 and +2.9 ps
+   * - hold, shift mode, at SS, TT and FF
+     - no violations
+     - +1.6, -1.4 and -3.1 ps at one scan enable pin (repaired by the ECO stage)
    * - SRAM read paths at SS
      - at least 90 ps of slack
-     - pending
+     - +506.1 ps or more
    * - static IR drop
      - at most 3% per rail
-     - pending
+     - 1.31%
+   * - power on the workload
+     - reported
+     - 46.4 mW
    * - SLVT share of cells
      - at most 28%
-     - pending
+     - 2.4%
    * - datapath register fanout after placement
      - at most 24 sinks
-     - pending
+     - 24
    * - DRC and LVS
-     - no class of error beyond a stock block's
-     - pending
+     - clean
+     - 0 deck violations on 47 of 232 windows; LVS traced clean (the kit has no LVS deck)
