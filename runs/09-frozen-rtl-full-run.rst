@@ -135,6 +135,18 @@ Both are repaired by the ECO stage (commit 35c5d4c) in run 10.
    * - synthesized cells, registers
      - 59,956, 6,314
 
+Hand-off views. ``make handoff`` wrote the Liberty and SPEF views one corner a session, and copied the LEF,
+netlist, SDC and GDS of the final stage into ``build/cfr/handoff/``:
+
+.. code-block:: text
+
+   [cfr] hand-off view, ss: worst setup slack 8.9 ps, TNS 0.0 ps, worst hold slack 11.3 ps, TNS 0.0 ps
+   [cfr] hand-off view, tt: worst setup slack 254.5 ps, TNS 0.0 ps, worst hold slack 8.6 ps, TNS 0.0 ps
+   [cfr] hand-off view, ff: worst setup slack 362.4 ps, TNS 0.0 ps, worst hold slack 5.2 ps, TNS 0.0 ps
+
+These sessions read the functional SDC without the port drivers (as the views are written), so their hold figures
+differ from sign-off's by a few ps.
+
 Pictures: ``pictures/09-routed-1d03ecd.png`` (M2 to M7) and ``pictures/09-wire-density-1d03ecd.png`` (median
 31.3%, 95th percentile 45.9%, highest 70.7% of the tracks in a tile on its worst layer; run 08 had 35.1%, 52.7% and
 79.5%).
