@@ -54,11 +54,11 @@ ci: ci_model ci_function ci_xprop ci_flow ci_placed ci_early ci_floorplan
 own_checks:
 	scripts/check_reset_xprop.sh --self-test
 	$(MAKE) scan_sim
-	CHECK_BUILD_DIR=$(B) CHECK_ODB=$(B)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_BUILD_DIR=$(B) CHECK_ODB=$(B)/$(FINAL).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The own checks run even when the sign-off run fails, and the target then fails with it.
-signoff: route
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/cfr -j $(THREADS); status=$$?; \
+signoff: route eco
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL) --out $(SIGNOFF_DIR)/cfr -j $(THREADS); status=$$?; \
 	$(MODEL) scripts/report_latency.py $(SIGNOFF_DIR)/cfr/report.json || status=1; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status

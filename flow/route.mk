@@ -71,7 +71,11 @@ HANDOFF_CORNERS = ss tt ff
 HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF
 
 # Timing ECO
-export ECO_SPEF_DIR = build/signoff/$(DESIGN)/parasitics
+# The ECO repairs against parasitics of its own extraction, unless ECO_SPEF_DIR names a sign-off run's parasitics
+# folder, as run 10 did with run 09's (build/signoff/cfr/parasitics). Both come from the same extraction rules.
+export ECO_SPEF_DIR ?=
+# The database that is signed off: the routed block after the timing ECO
+FINAL = 7_eco
 export ECO_SETUP_MARGIN = 0
 ECO_SETTINGS = ROUTE_CORNERS ECO_SPEF_DIR ECO_SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
 	DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS RCX_RULES
@@ -170,5 +174,5 @@ $(B)/7_eco.gds: $(call hashes,$(B)/7_eco.def flow/gds.py) $(B)/settings/GDS.txt
 	$(call run_klayout,7_gds,$(B)/7_eco.def)
 
 # Scan shift through every chain of the final netlist
-scan_sim: $(B)/6_final.odb
-	scripts/scan_shift_sim $(B)/6_final.odb $(B)/reports/scan_chains.txt
+scan_sim: $(B)/$(FINAL).odb
+	scripts/scan_shift_sim $(B)/$(FINAL).odb $(B)/reports/scan_chains.txt
