@@ -1,7 +1,7 @@
-# Timing view of one corner
+# Timing view of one corner, of the database that is signed off
 set corner $::env(HANDOFF_CORNER)
 set corners [list $corner]
-set input_checkpoint 6_final.odb
+set input_checkpoint $::env(HANDOFF_DATABASE).odb
 set ::clock_tree_built 1
 
 # Leave out the ports' driving cells

@@ -68,7 +68,7 @@ DENSITY_SETTINGS = DENSITY_LAYERS DENSITY_TILE_UM KLAYOUT_TECH TECH_LEF CELL_LEF
 
 # Hand-off views
 HANDOFF_CORNERS = ss tt ff
-HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF
+HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF HANDOFF_DATABASE
 
 # Timing ECO
 # The ECO repairs against parasitics of its own extraction, unless ECO_SPEF_DIR names a sign-off run's parasitics
@@ -154,14 +154,19 @@ $(B)/6_final.png: $(call hashes,$(B)/6_final.gds flow/picture.py)
 # Each timing view is written in a session with its corner alone, because with several loaded every view gets
 # the slow corner's clock-to-output.
 HANDOFF = $(B)/handoff
+export HANDOFF_DATABASE = $(FINAL)
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-	$(addprefix $(HANDOFF)/$(DESIGN),.lef .v .sdc .gds)
+	$(addprefix $(HANDOFF)/$(DESIGN),.lef .sdc .v .gds)
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: export HANDOFF_CORNER = $*
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: \
-		$(call hashes,$(B)/6_final.odb flow/handoff.tcl $(CORNER_INPUTS)) $(B)/settings/HANDOFF.txt
+		$(call hashes,$(B)/$(FINAL).odb flow/handoff.tcl $(CORNER_INPUTS)) $(B)/settings/HANDOFF.txt
 	@mkdir -p $(HANDOFF)
 	$(call run_openroad,handoff_$*,handoff)
-$(HANDOFF)/$(DESIGN).%: $(B)/6_final.%
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc &: \
+		$(call hashes,$(B)/$(FINAL).odb flow/handoff_abstract.tcl $(CORNER_INPUTS)) $(B)/settings/HANDOFF.txt
+	@mkdir -p $(HANDOFF)
+	$(call run_openroad,handoff_abstract,handoff_abstract)
+$(HANDOFF)/$(DESIGN).%: $(B)/$(FINAL).%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
