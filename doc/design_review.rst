@@ -76,9 +76,9 @@ were made at commit 7569994, where all eleven pass. The layout and timing rows n
        every scan-enable and clock-gate test pin is then untimed, and sign-off refuses the constraints.
      - ``scan_en`` is a timed input in ``shift``, with case analysis in ``func`` only.
      - sign-off timing in both modes
-     - shift timed in the whole sign-off runs: failed in run 08 on an unbuffered ``scan_en`` (fixed by its tree at
-       scan stitching); run 09 met shift setup (+5.36 ns) and missed hold at one scan enable pin by 3.1 ps at FF,
-       repaired by the ECO stage (run 10)
+     - passes: shift timed in the whole sign-off run of run 10, setup +5.34 ns and hold +9.0 ps at FF. Run 08 failed
+       on an unbuffered ``scan_en`` (fixed by its tree at scan stitching), and run 09 missed hold at one scan enable
+       pin by 3.1 ps, repaired by the ECO stage
    * - DR-8
      - serious
      - The band from 140 to 200 um held about 19,400 cells (2,790 um²) in 3,700 um² beside the fine delay line, 75%

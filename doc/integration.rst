@@ -152,8 +152,9 @@ Figures in the Liberty view that depend on the SRAM timing rest on a typical-onl
 Measured results
 ================
 
-The figures below come from the whole sign-off run of run 09 (RTL 1d03ecd, sign-off at commit 43166f0); the README
-keeps the table of every target, and ``runs/runs.rst`` the records.
+The figures below come from the whole sign-off runs of run 09 (RTL 1d03ecd, sign-off at commit 43166f0) and of run
+10, the timing ECO on it, which ends SIGNOFF PASS (sign-off at commit f13e677); the README keeps the table of every
+target, and ``runs/runs.rst`` the records. The hand-off views are of run 10's database.
 
 .. list-table::
    :header-rows: 1
@@ -176,16 +177,13 @@ keeps the table of every target, and ``runs/runs.rst`` the records.
      - 280.80 x 70.20 um, 51.8%, frozen with the RTL at commit 1d03ecd
    * - setup at SS, ``clk`` and ``hclk``
      - 941 ps and 2.5 ns
-     - +8.8 ps, the worst over both clocks
-   * - hold, functional mode, at SS, TT and FF
+     - +9.2 ps, the worst over both clocks (run 10)
+   * - hold, functional and shift modes, at SS, TT and FF
      - no violations
-     - +5.0, +3.5 and +2.9 ps
-   * - hold, shift mode, at SS, TT and FF
-     - no violations
-     - +1.6, -1.4 and -3.1 ps at one scan enable pin (repaired by the ECO stage)
+     - +15.2, +12.5 and +9.0 ps (run 10)
    * - SRAM read paths at SS
      - at least 90 ps of slack
-     - +506.1 ps or more
+     - +506.1 ps or more (run 09)
    * - static IR drop
      - at most 3% per rail
      - 1.31%

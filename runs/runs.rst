@@ -109,5 +109,16 @@ after the last stage reached, macros excluded.
      - 70,347 placed with fill
      - 9,685
      - 09-frozen-rtl-full-run.rst
+   * - 10
+     - 1d03ecd
+     - timing ECO on run 09, whole sign-off run: SIGNOFF PASS
+     - +9.2 (sign-off, func SS)
+     - 0
+     - +9.0 (FF), +15.2 (SS), both modes
+     - 0
+     - 0 router, 0 deck
+     - 70,609 placed with fill
+     - 9,704
+     - 10-eco-signoff.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.

@@ -9,13 +9,13 @@ for 1.0625 GHz (941 ps) at the SS corner, with two fine allocators and six SRAMs
 
 <img src="runs/pictures/09-routed-1d03ecd.png" alt="Routed cfr block, M2 to M7" width="600">
 
-Routed layout of run 09 (RTL 1d03ecd): M2 to M7 of the GDS over the bands, the six SRAMs upright on the south edge.
+Routed layout of run 09 (RTL 1d03ecd), which the ECO of run 10 changed in 265 cells and 470 nets: M2 to M7 of the
+GDS over the bands, the six SRAMs upright on the south edge.
 `runs/pictures/` also holds the placed bands (run 05) and the routed wire density map (run 09).
 
-The block is **not signed off**. The last whole sign-off run (run 09, at commit 43166f0) passes every check but two:
-122 pins over the slew limit at SS and one scan enable pin 3.1 ps short of hold in shift at FF. Both stand in
-`signoff/pending` with their figures; the ECO stage that repairs them (run 10) had not finished when this was
-written.
+The block is **signed off**: the whole sign-off run of run 10 (the timing ECO on run 09's routed database, RTL
+1d03ecd) ends SIGNOFF PASS, with 28 checks passed and antenna, frozen, rebuilt, levels, faults and record not
+applicable. `signoff/pending` is empty, and `runs/signoff.csv` holds that run's figures.
 
 ## Targets and results
 
@@ -25,34 +25,34 @@ measure are listed here.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS | 941 ps | +8.8 ps (func SS), +254.4 ps (TT), +345.6 ps (FF) | run 09, 43166f0 | met |
-| Scan shift, setup | 10 ns on both clocks | +5,361.8 ps (shift SS) | run 09, 43166f0 | met |
-| Hold, func | 0 ps or more at SS, TT and FF | +5.0 / +3.5 / +2.9 ps | run 09, 43166f0 | met |
-| Hold, shift | 0 ps or more at SS, TT and FF | +1.6 / -1.4 / -3.1 ps, one scan enable pin | run 09, 43166f0 | open, in `signoff/pending` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 122 pins over 320 ps at SS, worst 409.8 ps; capacitance and port buffers pass | run 09, 43166f0 | open, in `signoff/pending` |
+| Core clock, setup at SS | 941 ps | +9.2 ps (func SS), +254.9 ps (TT), +345.6 ps (FF) | run 10, f13e677 | met |
+| Scan shift, setup | 10 ns on both clocks | +5,340.9 ps (shift SS) | run 10, f13e677 | met |
+| Hold, func | 0 ps or more at SS, TT and FF | +15.2 ps / +12.5 ps / +9.0 ps | run 10, f13e677 | met |
+| Hold, shift | 0 ps or more at SS, TT and FF | +15.2 ps / +12.5 ps / +9.0 ps | run 10, f13e677 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over; a buffer at every switching port | run 10, f13e677 | met |
 | Global route | no overflow | 0 | run 09, 43166f0 | met |
-| Routing, DRC, LVS | clean | 0 router markers, 0 deck violations (47 of 232 windows), LVS traced clean (the kit has no LVS deck) | run 09, 43166f0 | met |
-| Static IR drop | at most 3% per rail | 1.31% (9.2 mV) | run 09, 43166f0 | met |
-| Power on the workload | reported | 46.4 mW, of it 32.5 mW in the SRAMs; leakage 0.94 mW | run 09, 43166f0 | reported |
-| SRAM read paths at SS (DR-11) | at least 90 ps of slack | +506.1 ps or more (final stage report) | run 09, 43166f0 | met |
-| Hold at the SRAM inputs (DR-14) | met at FF | +9.2 ps or more, worst of SS and FF (final stage report) | run 09, 43166f0 | met |
-| Clock tree | sign-off clock checks | latency 345 ps, skew 67 ps, slew 30.4 ps, port skew 46 ps; passes | run 09, 43166f0 | met |
+| Routing, DRC, LVS | clean | 0 router markers, 0 deck violations (47 of 232 windows), LVS traced clean (the kit has no LVS deck) | run 10, f13e677 | met |
+| Static IR drop | at most 3% per rail | 1.31% (9.2 mV) | run 10, f13e677 | met |
+| Power on the workload | reported | 46.4 mW, of it 32.5 mW in the SRAMs; leakage 0.94 mW | run 10, f13e677 | reported |
+| SRAM read paths at SS (DR-11) | at least 90 ps of slack | +506.1 ps or more (final stage report before the ECO, which left these paths alone) | run 09, 43166f0 | met |
+| Hold at the SRAM inputs (DR-14) | met at FF | +9.2 ps or more, worst of SS and FF (final stage report); sign-off hold met at FF | run 09, 43166f0; run 10, f13e677 | met |
+| Clock tree | sign-off clock checks | latency 345 ps, skew 67 ps, slew 30.4 ps, port skew 46 ps | run 10, f13e677 | met |
 | Outline | 4:1, long side east-west | die 280.80 x 70.20 um | run 09, 1d03ecd | met, frozen |
 | Starting utilization of the core | 52% | 51.8% | run 09, 1d03ecd | met |
-| Placed utilization of the core | at most 75% (flow ceiling) | 61.2% (floorplan check, final database) | run 09, 43166f0 | met |
-| Pins | west and east edges only | 177 pins, 0 off their edge or layer | run 09, 43166f0 | met |
-| Signal layers | M1 to M7 | routed on M2 to M7; sign-off routing passes with M7 as top layer | run 09, 43166f0 | met |
+| Placed utilization of the core | at most 75% (flow ceiling) | 61.3% (floorplan check of the ECO database) | run 10, f13e677 | met |
+| Pins | west and east edges only | 177 pins, 0 off their edge or layer | run 10, f13e677 | met |
+| Signal layers | M1 to M7 | routed on M2 to M7; sign-off routing passes with M7 as top layer | run 10, f13e677 | met |
 | SLVT share | at most 28% of cells | 2.4% (1,491 of 62,369) after placement repair | run 09, 1d03ecd | met |
 | Datapath register fanout after placement | at most 24 sinks | 24 | run 09, 1d03ecd | met |
-| Scan | eight chains, seven on clk, one on hclk | 6,941 flops: 976 or 977 on each clk chain, 105 on hclk; shift simulation of the final netlist passes | run 09, 43166f0 | met |
-| Latency | at most 208 valid samples, constant | 206 in every bench run (`scripts/report_latency.py`) | run 09, 43166f0 | met |
-| Throughput | 1,000,000 ppm | 1,000,000 ppm | run 09, 43166f0 | met |
-| Input duty of the workload | at least 925,000 ppm | 925,074 ppm | run 09, 43166f0 | met |
-| Gate-level simulation | every run, random starts | 22 of 22 (synthesized and final netlists) | run 09, 43166f0 | met |
-| Equivalence, RTL comparison, crossings, structure | pass | pass; 492 of 22,078 RTL points on random cycles | run 09, 43166f0 | met |
+| Scan | eight chains, seven on clk, one on hclk | 6,941 flops: 976 or 977 on each clk chain, 105 on hclk; shift simulation of the final netlist passes | run 10, f13e677 | met |
+| Latency | at most 208 valid samples, constant | 206 in every bench run (`scripts/report_latency.py`) | run 10, f13e677 | met |
+| Throughput | 1,000,000 ppm | 1,000,000 ppm | run 10, f13e677 | met |
+| Input duty of the workload | at least 925,000 ppm | 925,074 ppm | run 10, f13e677 | met |
+| Gate-level simulation | every run, random starts | 22 of 22 (synthesized and final netlists) | run 10, f13e677 | met |
+| Equivalence, RTL comparison, crossings, structure | pass | pass | run 10, f13e677 | met |
 | Cells | about 50,000; ceiling 100,000 | 59,956 synthesized (FINE_ALLOCATORS = 2) | run 09, 1d03ecd | 20% over the plan, within the ceiling |
-| Mutants | sign-off bars | 90% of 30, 100% of 20 | run 09, 43166f0 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | run 09, 43166f0 | met |
+| Mutants | sign-off bars | 90% of 30, 100% of 20 | run 10, f13e677 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | run 10, f13e677 | met |
 
 The block has one level, so flat timing across a hierarchy does not apply to it.
 
@@ -90,8 +90,14 @@ inputs), runs `signoff run --early` on it and holds it to the floorplan and scan
 `scripts/check_floorplan.tcl`, also shown to fail on a broken copy of the settings. On a clean clone it takes about
 17 minutes.
 
-Other targets: `make synth`, `make place` (through detailed placement, cloning and repair), `make signoff` (every
-stage to GDS, then the whole sign-off run and the project's own checks). Build outputs go to `build/`, which may be
+Other targets: `make synth`, `make place` (through detailed placement, cloning and repair), `make route` (scan
+stitching, clock tree, global and detailed routing, fill, final stage, GDS, wire density map and layout picture),
+`make eco` (the scripted timing ECO on the routed database, which writes `7_eco.*`), `make handoff` (Liberty and
+SPEF one corner a session, LEF, netlist, SDC and GDS), and `make signoff` (every stage to the ECO database, then the
+whole sign-off run on it, `scripts/report_latency.py` and the project's own checks: the four-state reset check, the
+scan shift simulation of every chain and the floorplan check of the final database). A whole run from a clean
+checkout takes about three hours on 8 threads, most of it in placement repair, the clock tree and the two detailed
+routings. Build outputs go to `build/`, which may be
 a link to a scratch disk.
 
 Tools the project needs, all on the PATH: `signoff` (the sign-off command; only its SIGNOFF PASS signs the block
