@@ -66,6 +66,25 @@ The die outline is 280.80 x 70.20 um (4:1, long side east-west), with a core of 
 1.08 um margin, from 51.8% starting utilization of the frozen netlist: 7,900.0 um² of cells and 1,919.5 um² of
 macros, 59,962 cells (run 09; Specification, Core and die).
 
+## Known weaknesses
+
+Found by the runs or by reading them, and not changed:
+
+* The SRAM Liberty views are typical only, so every path through an SRAM is an estimate at SS and FF; the read
+  paths keep over 500 ps of slack for that reason (DR-11).
+* The sign-off DRC deck ran on 47 of the die's 232 windows in runs 08 to 10, as the check samples them.
+* The bench starts every register at 0. Random starts are covered by sign-off's gate-level simulation; the RTL
+  runs from random starts (DR-18) were made by hand and are not in CI.
+* The floorplan check's failing test breaks the settings on a placed database, where the chains are not yet
+  stitched; its chain tracing through buffers was seen to fail only on run 09's database before commit 5cc019c.
+* The ECO repairs hold to a 10 ps margin, which added 247 hold buffers where sign-off missed at one pin.
+* The floorplan script derives the die from the synthesized area; the frozen outline is not yet written into the
+  settings, so a netlist whose area moved by more than a row's worth would move it.
+* ABC's delay target has no effect on this netlist, and the interpolator's adders stay ripple-like; they are the
+  tightest functional paths.
+* The Makefile's content records can rerun a stage whose inputs did not change (a record written after its
+  target); the runs of this session were resumed with make's ``-o``.
+
 ## Documents
 
 | Document | Content |
