@@ -85,3 +85,26 @@ min = 925000
 [[goal]]
 figure = "bench_max_latency_samples"
 max = 208
+
+# Latency is constant: every run that prints it gives the same figure
+[[goal]]
+figure = "latency_spread_samples"
+value = "bench_max_latency_samples - bench_min_latency_samples"
+max = 0
+
+# Outline, fixed at RTL freeze: a 4:1 rectangle, long side east-west, from 52% starting utilization of the
+# frozen netlist's cells and macros
+[[goal]]
+figure = "die_width_um"
+min = 280.79
+max = 280.81
+
+[[goal]]
+figure = "die_height_um"
+min = 70.19
+max = 70.21
+
+[[goal]]
+figure = "die_area_um2"
+min = 19712.0
+max = 19712.3
