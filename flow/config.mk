@@ -48,10 +48,14 @@ export PASS_BUFFER = BUFx2_ASAP7_75t_L A Y
 SYNTH_SETTINGS = SYNTH_TOP SYNTH_PARAMETERS SYNTH_CLOCK_PS SYNTH_DONT_USE TIE_HIGH TIE_LOW PASS_BUFFER LIBERTY_LVT
 
 # Floorplan
+# The outline was frozen with the RTL at commit 1d03ecd. The floorplan stage still derives it from the netlist's
+# area at the starting utilization and prints the two side by side.
+export DIE_AREA = 0 0 280.80 70.20
+export CORE_AREA = 1.08 1.08 279.72 69.12
 export CORE_UTILIZATION = 0.52
 export DIE_ASPECT = 4
 export CORE_MARGIN = 1.08
-FLOORPLAN_SETTINGS = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN SITE
+FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA CORE_UTILIZATION DIE_ASPECT CORE_MARGIN SITE
 
 # Macro placement and bands
 export MACRO_HALO = 1.08
