@@ -70,7 +70,8 @@
       "+test=fabric_reset_table_read",
       "+test=core_reset_short_access",
       "+test=registers",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_handshake"
     ],
     "timescale": "1ns/1ps"
   },

@@ -19,6 +19,10 @@ module cfr_tb;
   localparam logic [15:0] ADDRESS_COARSE_THRESHOLD = 16'h000C;
   localparam logic [15:0] ADDRESS_FINE_THRESHOLD = 16'h0010;
 
+  // Test whose commands the bench builds itself
+  // The cases under tests/cases are the model generator's own output, and the generator has no such test.
+  localparam string HANDSHAKE_TEST = "reset_handshake";
+
   // Command and result codes
   localparam logic [3:0] OP_SAMPLE = 4'd0;
   localparam logic [3:0] OP_STOP = 4'd1;
@@ -47,6 +51,20 @@ module cfr_tb;
   localparam int PROBE_SAMPLES = LATENCY_SAMPLES + 64;
   localparam real STALL_LIMIT_NS = 20000.0;
   localparam real HCLK_PERIOD_NS = 2.5;
+
+  // Handshake reset sweeps
+  // The write's address phase comes CORE_LEAD_HCLK hclk cycles after the sweep point, so that rst_n can fall
+  // before it as well as after it. Each round starts one hclk cycle later, which moves the phase of clk.
+  localparam int SWEEP_ROUNDS = 4;
+  localparam int BYPASS_RESET_CYCLES = 6;
+  localparam int CORE_LEAD_HCLK = 3;
+  localparam int CORE_SWEEP_CLK = 16;
+  localparam int FABRIC_SWEEP_HCLK = 8;
+  localparam logic [15:0] SWEEP_THRESHOLD = 16'h5A3C;
+
+  // A response needs the request's two synchronizer flops, an edge in the core, the acknowledge's two synchronizer
+  // flops and the response register, so no access that crosses can end OKAY after fewer wait states than this.
+  localparam int MIN_CROSSING_WAIT_STATES = 4;
 
   // Inputs change this long after a clock edge, because Verilator runs a non-blocking assignment in an initial block
   // as a blocking one and would race the design's flops.
@@ -126,6 +144,7 @@ module cfr_tb;
   bit release_busy;
   bit stream_on;
   bit bypass_state;
+  real core_assert_ns;
   real core_release_ns;
   int stream_idle_cycles;
 
@@ -160,6 +179,7 @@ module cfr_tb;
   bit ahb_error_first;
   int access_count;
   int access_errors;
+  int last_wait_states;
 
   // Report a failure and keep running
   function automatic void fail(input string reason);
@@ -470,6 +490,7 @@ module cfr_tb;
     // Assert rst_n
     clk_step();
     rst_n = 1'b0;
+    core_assert_ns = $realtime;
     drive_filler(stream_running);
     repeat (cycles) begin
       clk_step();
@@ -594,6 +615,7 @@ module cfr_tb;
     end
     access_count++;
     access_errors += error;
+    last_wait_states = waited - 1;
     progress();
   endtask
 
@@ -816,6 +838,180 @@ module cfr_tb;
     end
   endtask
 
+  // Scenario 4: core reset of six cycles while a write that clears BYPASS waits in the crossing
+  task automatic scenario_core_reset_bypass_clear();
+    bit error;
+    bit write_error;
+    bit must_error;
+    logic [31:0] rdata;
+    real address_ns;
+    real first_low_ns;
+    string timing;
+    int waited;
+    int caught;
+    $display("[%0t] scenario 4: core reset of %0d cycles around a write of 0 to CONTROL", $realtime,
+             BYPASS_RESET_CYCLES);
+    stream_stop(DRAIN_CYCLES);
+    caught = 0;
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      for (int offset = 0; offset < CORE_SWEEP_CLK; offset++) begin
+        repeat (round + 1) begin
+          hclk_step();
+        end
+
+        // Lower rst_n offset clk edges into the sweep, with the write's address phase CORE_LEAD_HCLK edges in
+        address_ns = 0.0;
+        fork
+          begin
+            repeat (offset) begin
+              @(posedge clk);
+            end
+            core_reset(BYPASS_RESET_CYCLES, 1'b0);
+          end
+          begin
+            repeat (CORE_LEAD_HCLK - 1) begin
+              hclk_step();
+            end
+            ahb_address(1'b1, ADDRESS_CONTROL, 3'b010, 32'h0);
+            address_ns = $realtime - DRIVE_NS;
+            ahb_finish(ADDRESS_CONTROL, write_error, rdata);
+            waited = last_wait_states;
+          end
+        join
+        timing = $sformatf("rst_n low from %0.3f to %0.3f ns of the address phase", core_assert_ns - address_ns,
+                           core_release_ns - address_ns);
+
+        // Require ERROR where the request reaches the core inside its reset
+        // rst_n drops just after a clk edge, so the next edge samples it low. The core's registers see the reset
+        // four edges after that. The request rises one hclk edge after the address phase and needs two
+        // synchronizer edges before the core can act on it.
+        first_low_ns = core_assert_ns - DRIVE_NS + period_ns;
+        must_error = address_ns + HCLK_PERIOD_NS >= first_low_ns + 3.0 * period_ns + 0.001
+                     && address_ns < core_release_ns;
+        if (must_error && !write_error) begin
+          fail($sformatf("scenario 4: write to CONTROL ended OKAY, %s", timing));
+        end
+        if (must_error && write_error && waited > 1) begin
+          caught++;
+        end
+
+        // Check that the write has no effect after the reset
+        poll_id($sformatf("scenario 4 round %0d offset %0d", round, offset));
+        ahb_access(1'b0, ADDRESS_CONTROL, 32'h0, 3'b010, error, rdata);
+        if (error || rdata !== 32'h1) begin
+          fail($sformatf("scenario 4: CONTROL reads %s %08h after the reset, write ended %s, %s", response_name(error),
+                         rdata, response_name(write_error), timing));
+        end
+        $display("[%0t] scenario 4: %s, write %s after %0d wait states%s", $realtime, timing,
+                 response_name(write_error), waited, must_error ? ", ERROR required" : "");
+      end
+    end
+
+    // Require the sweep to have held a raised request in the core reset
+    if (caught == 0) begin
+      fail("scenario 4: no write waited in the crossing through the core reset");
+    end
+    $display("[%0t] scenario 4: %0d writes waited through the core reset and ended with ERROR", $realtime, caught);
+  endtask
+
+  // Scenario 5: fabric reset at one hclk edge of read A's data phase, with B in the first cycle after it
+  task automatic scenario_fabric_reset_acknowledge();
+    bit done;
+    bit error;
+    bit write;
+    logic [31:0] rdata;
+    logic [15:0] value;
+    logic [15:0] fine_value;
+    logic [15:0] address;
+    string kind_name [2];
+    string timing;
+    int completed;
+    int waited;
+    $display("[%0t] scenario 5: one-edge fabric reset during an ID read, then a read or write at once", $realtime);
+    stream_stop(DRAIN_CYCLES);
+    kind_name[0] = "read";
+    kind_name[1] = "write";
+
+    // Give B's registers known values unlike ID
+    ahb_access(1'b1, ADDRESS_COARSE_THRESHOLD, {16'h0, SWEEP_THRESHOLD}, 3'b010, error, rdata);
+    if (error) begin
+      fail("scenario 5: COARSE_THRESHOLD write ended with ERROR");
+    end
+    ahb_access(1'b0, ADDRESS_FINE_THRESHOLD, 32'h0, 3'b010, error, rdata);
+    if (error) begin
+      fail("scenario 5: FINE_THRESHOLD read ended with ERROR");
+    end
+    fine_value = rdata[15:0];
+
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int reset_edge = 1; reset_edge <= FABRIC_SWEEP_HCLK; reset_edge++) begin
+          write = kind == 1;
+          address = write ? ADDRESS_FINE_THRESHOLD : ADDRESS_COARSE_THRESHOLD;
+          value = write ? fine_value + 16'(16 * round + reset_edge) : SWEEP_THRESHOLD;
+          repeat (round + 1) begin
+            hclk_step();
+          end
+
+          // Read A, and follow its data phase up to the edge before the reset
+          ahb_address(1'b0, ADDRESS_ID, 3'b010, 32'h0);
+          completed = 0;
+          for (int cycle = 1; cycle < reset_edge; cycle++) begin
+            if (completed == 0) begin
+              ahb_poll(done, error, rdata);
+              if (done) begin
+                completed = error ? 2 : 1;
+              end
+            end
+            else begin
+              @(posedge hclk);
+            end
+          end
+
+          // Hold ahb_hresetn low for one edge, then start B at once
+          #(DRIVE_NS);
+          ahb_hresetn = 1'b0;
+          ahb_idle();
+          hclk_step();
+          ahb_hresetn = 1'b1;
+          ahb_error_first = 1'b0;
+          ahb_address(write, address, 3'b010, {16'h0, value});
+          ahb_finish(address, error, rdata);
+          waited = last_wait_states;
+
+          // Check B's response
+          timing = $sformatf("%s B of %04h after a reset at edge %0d of A's data phase", kind_name[kind], address,
+                             reset_edge);
+          if (error) begin
+            fail($sformatf("scenario 5: %s ended with ERROR", timing));
+          end
+          else if (waited < MIN_CROSSING_WAIT_STATES) begin
+            fail($sformatf("scenario 5: %s ended OKAY after %0d wait states, before the core can have performed it",
+                           timing, waited));
+          end
+          if (!write && !error && rdata === ID_VALUE) begin
+            fail($sformatf("scenario 5: %s returned A's data %08h", timing, rdata));
+          end
+          else if (!write && !error && rdata !== {16'h0, value}) begin
+            fail($sformatf("scenario 5: %s returned %08h, expected %08h", timing, rdata, {16'h0, value}));
+          end
+
+          // Read a written value back at once
+          if (write) begin
+            ahb_access(1'b0, address, 32'h0, 3'b010, error, rdata);
+            if (error || rdata !== {16'h0, value}) begin
+              fail($sformatf("scenario 5: %s reads back %s %08h, expected %08h", timing, response_name(error), rdata,
+                             {16'h0, value}));
+            end
+            fine_value = rdata[15:0];
+          end
+          $display("[%0t] scenario 5: %s, A %s, B %s after %0d wait states", $realtime, timing,
+                   completed == 0 ? "abandoned" : response_name(completed == 2), response_name(error), waited);
+        end
+      end
+    end
+  endtask
+
   // Measure latency on a bypass stream of the bench's own
   task automatic latency_probe();
     $display("[%0t] no latency marker in this case, probing with %0d bypass samples", $realtime, PROBE_SAMPLES);
@@ -942,6 +1138,8 @@ module cfr_tb;
     ahb_error_first = 1'b0;
     access_count = 0;
     access_errors = 0;
+    last_wait_states = 0;
+    core_assert_ns = 0.0;
     core_release_ns = 0.0;
     progress();
 
@@ -954,19 +1152,27 @@ module cfr_tb;
     for (int index = 0; index < EXPECTED_DEPTH; index++) begin
       expected[index] = EMPTY_WORD;
     end
-    file = $fopen(stimulus_path, "r");
-    if (file == 0) begin
-      fail_now($sformatf("cannot open %s", stimulus_path));
-    end
-    $fclose(file);
-    $readmemh(stimulus_path, stimulus);
-    file = $fopen(expected_path, "r");
-    if (file != 0) begin
-      $fclose(file);
-      $readmemh(expected_path, expected);
+    if (test_name == HANDSHAKE_TEST) begin
+      stimulus[0] = {OP_SCENARIO, 52'h0, 8'd4};
+      stimulus[1] = {OP_SCENARIO, 52'h0, 8'd5};
+      stimulus[2] = {OP_END, 60'h0};
+      $display("test %s: commands built by the bench, no outputs expected", test_name);
     end
     else begin
-      $display("no %s, no outputs expected from the case", expected_path);
+      file = $fopen(stimulus_path, "r");
+      if (file == 0) begin
+        fail_now($sformatf("cannot open %s", stimulus_path));
+      end
+      $fclose(file);
+      $readmemh(stimulus_path, stimulus);
+      file = $fopen(expected_path, "r");
+      if (file != 0) begin
+        $fclose(file);
+        $readmemh(expected_path, expected);
+      end
+      else begin
+        $display("no %s, no outputs expected from the case", expected_path);
+      end
     end
     $display("cfr_tb: test %s, clk %0.3f ns, hclk %0.3f ns at phase %0.3f ns, seed %08h", test_name, period_ns,
              HCLK_PERIOD_NS, hclk_phase_ns, seed);
@@ -1089,6 +1295,8 @@ module cfr_tb;
             8'd1: scenario_fabric_reset(command[47:32], command[31:0]);
             8'd2: scenario_core_reset(command[47:32], command[31:0]);
             8'd3: scenario_reset_sweep(command[31:0]);
+            8'd4: scenario_core_reset_bypass_clear();
+            8'd5: scenario_fabric_reset_acknowledge();
             default: fail($sformatf("unknown scenario %0d", command[7:0]));
           endcase
         end
@@ -1132,8 +1340,11 @@ module cfr_tb;
     $display("latency %0d samples", latency_measured);
 
     // Report the figures
-    if (test_name == "workload") begin
+    // Every run reports its latency, so that the limit and the spread hold over all runs.
+    if (latency_count > 0) begin
       $display("FIGURE latency_samples %0d", latency_measured);
+    end
+    if (test_name == "workload") begin
       $display("FIGURE throughput_ppm %0d", drained_inputs == 0 ? 0 : (drained_outputs * 1000000) / drained_inputs);
       $display("FIGURE input_duty_ppm %0d", stream_cycles == 0 ? 0 : (stream_valid_cycles * 1000000) / stream_cycles);
     end
