@@ -6,11 +6,13 @@ Before design work began, the architecture was checked against the requirements 
 step by step and recomputing its budgets. Only faults that could be shown with a failing case are recorded. Each
 fault below is fixed in the Specification and names the testbench run or sign-off check that must show the fix.
 DR-15 to DR-17 were found on a second pass through the specification, and DR-18 and DR-19 by the sign-off gate-level
-simulation and RTL comparison of the first routed layout.
+simulation and RTL comparison of the first routed layout. DR-20 and DR-21 are the last two cases of the second review of
+the plan, run on the frozen RTL of commit 1d03ecd, where both failed.
 
 A fault is serious when it would give a wrong output, a hang, a lost access, a missed requirement or a sign-off check
 that cannot pass, and minor otherwise. A row stays open until its run or check has shown the fix. The testbench runs
-were made at commit 7569994, where all eleven pass. The layout and timing rows name their runs.
+of DR-1 to DR-17 were made at commit 7569994, where all eleven passed. All twelve runs pass on the RTL that fixes
+DR-20 and DR-21. The layout and timing rows name their runs.
 
 .. list-table::
    :header-rows: 1
@@ -180,5 +182,39 @@ were made at commit 7569994, where all eleven pass. The layout and timing rows n
      - The stage registers are packed arrays, whose flops keep their names from the RTL to the netlist.
      - sign-off RTL comparison of the final netlist
      - passes (run 09; 492 of 22,078 points rest on random cycles, as the check notes)
+   * - DR-20
+     - serious
+     - A core reset of 6 ``clk`` cycles (5.6 ns) meets a write of 0 to CONTROL, which clears BYPASS. The write's
+       request rises in the last two cycles of the core's local reset, which trails ``rst_n`` by four edges, so
+       ``rst_n`` rose 0.5 to 1.5 ns before the write's address phase. At the first edge after the reset the request
+       synchronizer still holds the level from before the request, so ready rises and the core performs the write.
+       The fabric raised the request before the fall of ready had crossed, and it then ends the write with ERROR.
+       BYPASS is 0 after the reset although the write ended with ERROR.
+     - DR-6 does not cover it, because ready rose on a request level older than the request. The fabric now raises
+       a quiet level once it sees ready low with no request up, and the core raises ready only after eight ``clk``
+       cycles of the synchronized quiet level, so no request raised on an old ready level can still be in the
+       synchronizer.
+     - ``reset_handshake``, scenario 4: ``rst_n`` falls from 7.1 ns before to 7.7 ns after the write's address phase
+       at 64 points, ERROR is required where the request reaches the core inside its reset, and CONTROL is read back
+       after each reset
+     - failed on the RTL of commit 1d03ecd: CONTROL read 0 after 4 of the 64 resets, first at 201.9 ns. Passes with
+       the fix (bench run ``reset_handshake``, RTL of this change)
+   * - DR-21
+     - serious
+     - ``ahb_hresetn`` is low at one ``hclk`` edge during ID read A, and read or write B has its address phase at the
+       next edge. When the reset edge falls just after the core has taken A, the core still sees the request high for
+       two ``clk`` edges, completes A and raises its acknowledge 0.8 to 0.9 ns after the reset edge. The acknowledge
+       synchronizer has no reset, and B's request starts while it still reads low, so A's acknowledge ends B. B ends
+       OKAY after 3 wait states, a read with A's data 0x43465231 and a write before the core has performed it.
+     - DR-5 drops the acknowledge only once the core has seen the request fall, and DR-16 holds the payload but not
+       the next request. The core now sends an engaged level (request seen, busy or acknowledge) to the fabric, and
+       the fabric starts a request only when that level is low and three ``hclk`` edges have passed since its reset,
+       so a late acknowledge of the abandoned access has fallen before B's request rises.
+     - ``reset_handshake``, scenario 5: the reset at each of the first 8 edges of A's data phase, in four rounds that
+       each start one ``hclk`` cycle later, with B a read and a write. B must end OKAY after at least 4 wait states,
+       a read with B's data and a write read back at once.
+     - failed on the RTL of commit 1d03ecd: at edge 2 in 3 of the 8 sweeps, first at 5136.9 ns, two reads returned
+       A's data and one write ended OKAY after 3 wait states. Passes with the fix (bench run ``reset_handshake``,
+       RTL of this change): every B ends OKAY after 8 wait states
 
 The remaining testbench runs, ``workload`` and ``registers``, cover normal operation and the register map.

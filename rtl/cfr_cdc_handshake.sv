@@ -28,9 +28,15 @@ module cfr_cdc_handshake (
   logic [31:0] payload_wdata;
   logic        acknowledge_seen;
   logic        ready_seen;
+  logic        engaged_seen;
+  logic [1:0]  recovery;
+  logic        quiet;
   logic        finish;
   logic        abort;
   logic        request_seen;
+  logic        quiet_seen;
+  logic [2:0]  quiet_cycles;
+  logic        engaged;
   logic        ready;
   logic        busy;
   logic        abandoned;
@@ -41,11 +47,11 @@ module cfr_cdc_handshake (
 
   // Synchronize the core levels
   cfr_sync #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_sync_fabric (
     .clk(hclk),
-    .d  ({ready, acknowledge}),
-    .q  ({ready_seen, acknowledge_seen})
+    .d  ({ready, acknowledge, engaged}),
+    .q  ({ready_seen, acknowledge_seen, engaged_seen})
   );
 
   // Close the request
@@ -53,8 +59,29 @@ module cfr_cdc_handshake (
   // the data of this access after a core reset.
   assign finish = request & acknowledge_seen;
   assign abort = request & ~acknowledge_seen & ~ready_seen;
-  assign fabric_idle = ~request & ~acknowledge_seen;
+  assign fabric_idle = ~request & ~acknowledge_seen & ~engaged_seen & (recovery == 2'd0);
   assign fabric_ready = ready_seen;
+
+  // Wait out the synchronizer after a fabric reset
+  // A request that rose just before the reset may not show yet in the core's engaged level, and the core may
+  // still acknowledge it, so no new request starts for three hclk edges.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      recovery <= 2'd3;
+    end else if (recovery != 2'd0) begin
+      recovery <= recovery - 2'd1;
+    end
+  end
+
+  // Tell the core that no request can come
+  // With ready seen low the fabric starts no request, so a low request then stays low until the core raises ready.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      quiet <= 1'b0;
+    end else begin
+      quiet <= ~request & ~ready_seen;
+    end
+  end
 
   // Request level
   always_ff @(posedge hclk) begin
@@ -95,18 +122,30 @@ module cfr_cdc_handshake (
   // Synchronize the request
   // No reset, so that a core reset cannot pretend that the request was seen low.
   cfr_sync #(
-    .WIDTH(1)
+    .WIDTH(2)
   ) u_sync_core (
     .clk(clk),
-    .d  (request),
-    .q  (request_seen)
+    .d  ({request, quiet}),
+    .q  ({request_seen, quiet_seen})
   );
 
   assign take = ready & ~busy & ~acknowledge & request_seen;
 
+  // Count the cycles for which the fabric has been seen quiet
+  // A quiet level seen right after a core reset can be older than a ready level that the fabric saw before the
+  // reset, so ready waits for eight cycles of it.
+  always_ff @(posedge clk) begin
+    if (rst || !quiet_seen) begin
+      quiet_cycles <= 3'd0;
+    end else if (quiet_cycles != 3'd7) begin
+      quiet_cycles <= quiet_cycles + 3'd1;
+    end
+  end
+
   // Core access state
-  // Ready rises once the request has been seen low after a core reset. An access whose
-  // request falls while it is busy still runs to its end, then leaves acknowledge low.
+  // Ready rises once the fabric has been seen quiet after a core reset, so that no request that the fabric raised
+  // on an old ready level is taken. An access whose request falls while it is busy still runs to its end, then
+  // leaves acknowledge low.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;
@@ -114,8 +153,10 @@ module cfr_cdc_handshake (
       abandoned <= 1'b0;
       acknowledge <= 1'b0;
       core_valid <= 1'b0;
+      engaged <= 1'b1;
     end else begin
-      ready <= ready | ~request_seen;
+      ready <= ready | (quiet_cycles == 3'd7);
+      engaged <= request_seen | busy | acknowledge;
       busy <= take | (busy & ~core_done);
       abandoned <= busy & ~core_done & (abandoned | ~request_seen);
       acknowledge <= (busy & core_done & ~abandoned & request_seen) | (acknowledge & request_seen);

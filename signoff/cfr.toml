@@ -113,8 +113,13 @@ reason = "access request level from the bus clock, held until the acknowledge is
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_handshake.ready", "u_handshake.acknowledge"]
-reason = "ready and acknowledge levels from clk; two flops on hclk"
+from = ["u_handshake.quiet"]
+reason = "quiet level from the bus clock (no request can come while ready is seen low); two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.ready", "u_handshake.acknowledge", "u_handshake.engaged"]
+reason = "ready, acknowledge and engaged levels from clk; two flops on hclk"
 
 [[crossing]]
 scheme = "qualified"

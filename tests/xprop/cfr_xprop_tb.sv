@@ -16,11 +16,11 @@ module cfr_xprop_tb;
   localparam int FIRST_ACCEPT_EDGES = 2;
 
   // Run length and the register read
-  // Start the read once the core's ready level has crossed to hclk. The fabric synchronizer has no reset, so an
-  // access accepted at the third hclk edge after the release still meets its unknown power-up state (ahb_hresp goes
-  // X). This read is accepted at the sixth.
+  // Start the read once the core's ready level has crossed to hclk. Ready rises after eight clk cycles of the
+  // fabric's quiet level, which the fabric raises once it has seen ready low, so the read waits 16 hclk edges
+  // (Specification, Core reset).
   localparam int RUN_CYCLES = 700;
-  localparam int READ_START_HCLK = 4;
+  localparam int READ_START_HCLK = 16;
   localparam int ACCESS_LIMIT_HCLK = 200;
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [31:0] ID_VALUE = 32'h43465231;
