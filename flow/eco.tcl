@@ -8,28 +8,10 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 set block [ord::get_db_block]
 
-# Read sign-off's parasitics where they exist, else extract them
-define_process_corner -ext_model_index 0 X
-set spef_files {}
-foreach corner $corners {
-  set spef $::env(ECO_SPEF_DIR)/[string toupper $corner].spef
-  if {[file exists $spef]} {
-    dict set spef_files $corner $spef
-  }
-}
-if {[dict size $spef_files] != [llength $corners]} {
-  puts "\[cfr\] no sign-off parasitics in $::env(ECO_SPEF_DIR), extracting them"
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build/7_eco_before.spef
-  set spef_files {}
-  foreach corner $corners {
-    dict set spef_files $corner $build/7_eco_before.spef
-  }
-}
+# Read the final stage's parasitics
 read_sdc $::env(SDC_FUNC)
-dict for {corner spef} $spef_files {
-  read_spef -corner $corner $spef
-  puts "\[cfr\] $corner parasitics: $spef"
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
 }
 report_corners "before the ECO"
 
@@ -59,7 +41,7 @@ global_route -start_incremental
 repair_design -max_utilization $::env(ROUTE_MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
   -max_utilization $::env(ROUTE_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(ROUTE_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ROUTE_MAX_UTILIZATION)
 
 # Repair hold on the scan enable pins as shift mode times them
 # The functional constraints hold scan_en at 0, so its paths are untimed here. Shift mode times scan_en from its
@@ -67,7 +49,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(ROU
 # period, so that earliest arrival is given here and hold is repaired on those paths alone.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(ROUTE_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ROUTE_MAX_UTILIZATION)
 read_sdc $::env(SDC_FUNC)
 
 # Place the new and resized cells
@@ -132,6 +114,7 @@ write_def $build/7_eco.def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $build/7_eco.v
 
 # Time the patched block
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/7_eco.spef
 read_sdc $::env(SDC_FUNC)

@@ -23,5 +23,14 @@ read_sdc $::env(SDC_FUNC)
 read_spef $handoff/$::env(DESIGN)_$corner.spef
 report_corners "hand-off view"
 
-# Write the view
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $handoff/$::env(DESIGN)_$corner.lib
+# Write the view, with a header that names its source
+set lib $handoff/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $lib.body
+set body [open $lib.body]
+set out [open $lib w]
+puts $out "/* $::env(DESIGN) timing view at [string toupper $corner], written by flow/handoff.tcl (make handoff) from\n\
+  $::env(HANDOFF_DATABASE).odb of run $::env(HANDOFF_RUN) */"
+fcopy $body $out
+close $body
+close $out
+file delete $lib.body

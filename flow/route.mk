@@ -67,17 +67,21 @@ export DENSITY_TILE_UM = 4.32
 DENSITY_SETTINGS = DENSITY_LAYERS DENSITY_TILE_UM KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS
 
 # Hand-off views
+# The run that the views' headers name
+export HANDOFF_RUN = 11
 HANDOFF_CORNERS = ss tt ff
-HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF HANDOFF_DATABASE
+HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF HANDOFF_DATABASE HANDOFF_RUN
 
 # Timing ECO
-# The ECO repairs against parasitics of its own extraction, unless ECO_SPEF_DIR names a sign-off run's parasitics
-# folder, as run 10 did with run 09's (build/signoff/cfr/parasitics). Both come from the same extraction rules.
-export ECO_SPEF_DIR ?=
+# The ECO repairs against the final stage's parasitics. Its hold margin is the one kept inside the block for the
+# front-end top: flat timing at a top reads hold inside an ASAP7 block of this size 4 to 6 ps worse than the block
+# alone (Integration notes, Hold margin). The 10 ps of the earlier stages cover the change from estimated to
+# extracted parasitics (run 09: 9.6 ps at FF after global route, 2.9 ps once routed).
 # The database that is signed off: the routed block after the timing ECO
 FINAL = 7_eco
 export ECO_SETUP_MARGIN = 0
-ECO_SETTINGS = ROUTE_CORNERS ECO_SPEF_DIR ECO_SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
+export ECO_HOLD_MARGIN = 6
+ECO_SETTINGS = ROUTE_CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
 	DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS RCX_RULES
 
 .PHONY: route scan_stitch cts global_route detail_route fill final gds density picture handoff eco scan_sim
@@ -156,14 +160,14 @@ $(B)/6_final.png: $(call hashes,$(B)/6_final.gds flow/picture.py)
 HANDOFF = $(B)/handoff
 export HANDOFF_DATABASE = $(FINAL)
 handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-	$(addprefix $(HANDOFF)/$(DESIGN),.lef .sdc .v .gds)
+	$(addprefix $(HANDOFF)/$(DESIGN),.lef _func.sdc _shift.sdc .v .gds)
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: export HANDOFF_CORNER = $*
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: \
 		$(call hashes,$(B)/$(FINAL).odb flow/handoff.tcl $(CORNER_INPUTS)) $(B)/settings/HANDOFF.txt
 	@mkdir -p $(HANDOFF)
 	$(call run_openroad,handoff_$*,handoff)
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc &: \
-		$(call hashes,$(B)/$(FINAL).odb flow/handoff_abstract.tcl $(CORNER_INPUTS)) $(B)/settings/HANDOFF.txt
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc &: \
+		$(call hashes,$(B)/$(FINAL).odb flow/handoff_abstract.tcl $(CORNER_INPUTS) $(SDC_SHIFT)) $(B)/settings/HANDOFF.txt
 	@mkdir -p $(HANDOFF)
 	$(call run_openroad,handoff_abstract,handoff_abstract)
 $(HANDOFF)/$(DESIGN).%: $(B)/$(FINAL).%
@@ -172,7 +176,8 @@ $(HANDOFF)/$(DESIGN).%: $(B)/$(FINAL).%
 
 # Timing ECO on the routed block
 eco: $(B)/7_eco.gds
-$(B)/7_eco.odb $(B)/7_eco.def $(B)/7_eco.v &: $(call hashes,$(B)/6_final.odb flow/eco.tcl $(CORNER_INPUTS)) \
+$(B)/7_eco.odb $(B)/7_eco.def $(B)/7_eco.v &: $(call hashes,$(B)/6_final.odb $(B)/6_final.spef flow/eco.tcl \
+		$(CORNER_INPUTS)) \
 		$(B)/settings/ECO.txt
 	$(call run_openroad,7_eco,eco)
 $(B)/7_eco.gds: $(call hashes,$(B)/7_eco.def flow/gds.py) $(B)/settings/GDS.txt
