@@ -28,3 +28,9 @@ set_input_delay {*}$core_arrival -max $scan_input_delay(clk) [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_arrival -max $scan_input_delay(hclk) -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_arrival -min 0 -add_delay [get_ports scan_en]
+
+# Time scan_en against each register's own clock
+# Its arrival on the other clock would fall under the clock-to-clock bounds of the crossings and take in every scan
+# flop and clock gate of that clock.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]

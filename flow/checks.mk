@@ -4,7 +4,7 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_CONFIG = signoff/cfr.toml
 MODEL = python3
 
-.PHONY: check_placed ci_placed ci ci_model ci_function ci_flow ci_early ci_floorplan ci_xprop signoff own_checks
+.PHONY: check_placed check_scan_enable ci_placed ci ci_model ci_function ci_flow ci_early ci_floorplan ci_xprop signoff own_checks
 
 # Model self test, and the committed cases against a fresh generation
 ci_model:
@@ -24,6 +24,12 @@ ci_function:
 ci_xprop:
 	@echo "ci: four-state reset check"
 	scripts/check_reset_xprop.sh --self-test
+
+# Bench on the RTL from random and all-ones starts, with its broken copy
+.PHONY: ci_random_start
+ci_random_start:
+	@echo "ci: bench on the RTL from random starts"
+	scripts/check_random_start.sh --self-test
 
 # Flow through global and detailed placement
 ci_flow:
@@ -47,17 +53,23 @@ ci_placed: ci_flow
 	scripts/check_placed.sh $(B)/3_2_detail.odb
 	scripts/test_check_placed.sh $(B)/3_2_detail.odb
 
-ci: ci_model ci_function ci_xprop ci_flow ci_placed ci_early ci_floorplan
+ci: ci_model ci_function ci_xprop ci_random_start ci_flow ci_placed ci_early ci_floorplan
 	@echo "ci: all checks passed"
+
+# Scan enable timed at every test enable pin against its own clock, with the check shown to fail on broken constraints
+check_scan_enable:
+	FINAL=$(FINAL) openroad -no_init -no_splash -exit scripts/check_scan_enable.tcl
+	FINAL=$(FINAL) scripts/test_check_scan_enable.sh
 
 # Whole sign-off run and the project's own checks
 own_checks:
 	scripts/check_reset_xprop.sh --self-test
 	$(MAKE) scan_sim
+	$(MAKE) check_scan_enable
 	CHECK_BUILD_DIR=$(B) CHECK_ODB=$(B)/$(FINAL).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The own checks run even when the sign-off run fails, and the target then fails with it.
-signoff: route eco
+signoff: route eco handoff
 	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL) --out $(SIGNOFF_DIR)/cfr -j $(THREADS); status=$$?; \
 	$(MODEL) scripts/report_latency.py $(SIGNOFF_DIR)/cfr/report.json || status=1; \
 	$(MAKE) own_checks || status=1; \
