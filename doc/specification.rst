@@ -481,10 +481,11 @@ In model terms c[j] = 0 and y[j] = 0 for all j < 0, whatever the SRAMs hold, and
 reset are 0.
 
 The fabric logic is not affected by a core reset. The core performs no access while it is in reset, and the register
-port recovers when the core's ready level has crossed back to the fabric. Ready rises at the first ``clk`` edge
-after the handshake's local reset has fallen at which the synchronized request is low, which is edge r + 4 at the
-earliest. The fabric sees it two ``hclk`` edges later, plus up to one ``hclk`` period for the phase of the two
-clocks. An access accepted before then ends with ERROR, and one accepted afterwards ends normally.
+port recovers when the core's ready level has crossed back to the fabric. Ready rises at the eighth consecutive
+``clk`` edge after the handshake's local reset has fallen at which the synchronized quiet level of the fabric is high
+(see Handshake across resets), which is edge r + 11 at the earliest. The fabric sees it two ``hclk`` edges later, plus
+up to one ``hclk`` period for the phase of the two clocks. An access accepted before then ends with ERROR, and one
+accepted afterwards ends normally.
 
 Fabric reset
 ------------
@@ -492,13 +493,15 @@ Fabric reset
 ``ahb_hresetn`` is used directly as the synchronous reset of the fabric logic. A single rising edge of ``hclk`` with
 ``ahb_hresetn`` low resets the AHB slave and the fabric half of the handshake. The datapath, its settings and the
 counters are not affected, and samples keep flowing. The first transfer accepted afterwards is one whose address phase
-falls on the first ``hclk`` edge at which ``ahb_hresetn`` is high.
+falls on the first ``hclk`` edge at which ``ahb_hresetn`` is high. Its request starts no earlier than the third
+``hclk`` edge after the reset, and only once the core has dropped its engaged level, so an access that the reset
+abandoned finishes in the core first.
 
 Power-up
 --------
 
-The acknowledge and ready synchronizers on the fabric side and the request synchronizer on the core side have no
-reset. They only become defined once the resets on both sides have cleared the levels they sample and those values
+The acknowledge, ready and engaged synchronizers on the fabric side and the request and quiet synchronizers on the
+core side have no reset. They only become defined once the resets on both sides have cleared the levels they sample and those values
 have passed both flops. At power-up you must therefore hold ``ahb_hresetn`` low for at least three rising edges of
 ``hclk`` while ``rst_n`` is low and ``clk`` is running, and start no access before then. A four-state simulation
 with both resets at their minimum length showed the fabric's synchronizer still unknown at the third ``hclk`` edge.
@@ -511,13 +514,18 @@ level and holds the payload (16-bit address, write flag and 32-bit write data). 
 level and holds the 32-bit read data and an error flag. Each level crosses through a two-flop ``cfr_sync``. The
 handshake must survive a reset of either side, and the following rules achieve that.
 
-* The fabric starts a request only when the synchronized acknowledge is low.
+* The fabric starts a request only when the synchronized acknowledge and engaged levels are low. The core drives
+  engaged while it sees the request, is busy or holds its acknowledge. After a fabric reset the fabric also waits
+  three ``hclk`` edges, so that a request from before the reset shows in engaged first, and a late acknowledge of an
+  abandoned access cannot end the next one (Design review, DR-21).
 * The payload and read-data registers have no reset. After a fabric reset the payload is held unchanged until the
   core must have seen the request fall, so the core cannot capture a half-cleared payload. A core reset does not
   clear read data that the fabric is about to capture (Design review, DR-16).
-* The core acts on a request only after it has seen the request low at least once since its reset. It signals
-  that state as the ready level, which is synchronized into ``hclk``. While ready is low, new accesses and any
-  request already waiting end with ERROR, and ready rises only after the request has fallen (Design review, DR-6).
+* The core acts on a request only after the fabric has been quiet since its reset. The fabric drives quiet while it
+  sees ready low and has no request up, and then it can raise none, so a quiet level seen for eight ``clk`` cycles
+  means that no request raised on an old ready level is still in the synchronizer. The core signals that it acts
+  on requests as the ready level, which is synchronized into ``hclk``. While ready is low, new accesses and any
+  request already waiting end with ERROR (Design review, DR-6 and DR-20).
 * The core watches the request while it is busy. An access whose request falls, which only a fabric reset causes,
   runs to its end without an acknowledge (Design review, DR-5).
 * An acknowledge that the fabric has already seen takes priority over a low ready level, so an access that the core
