@@ -30,7 +30,7 @@ after the last stage reached, macros excluded.
      -
      -
      - 60,777 / 56,445
-     - 8,024 / 7,459
+     - 8,070.5 / 7,498.0
      - 01-synthesis-allocator-count.rst
    * - 02
      - 7569994
