@@ -55,14 +55,17 @@ set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[7]}]
 
 # Crossings between clk and hclk
 # Every crossing ends in a two-flop synchronizer or on a payload held until its request is seen, so bound it to one
-# core period to keep the synchronizer's data fresh.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $core_period
+# core period to keep the synchronizer's data fresh. The bounds start at the registers, so that they leave out the
+# ports; scan_en, the only port timed on both clocks, has bounds of its own in shift mode.
+set core_registers [all_registers -clock clk]
+set fabric_registers [all_registers -clock hclk]
+set_max_delay -ignore_clock_latency -from $core_registers -to [get_clocks hclk] $core_period
 # Bound the crossings into the core domain alike.
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $core_period
+set_max_delay -ignore_clock_latency -from $fabric_registers -to [get_clocks clk] $core_period
 # Drop hold on the crossings, because the two clocks have no fixed phase.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from $core_registers -to [get_clocks hclk]
 # Drop hold on the crossings into the core domain alike.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from $fabric_registers -to [get_clocks clk]
 
 # Core reset
 # Give rst_n a nominal arrival at the clock edge so that the timer counts its synchronizer as constrained; the

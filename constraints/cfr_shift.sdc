@@ -29,8 +29,13 @@ set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_arrival -max $scan_input_delay(hclk) -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_arrival -min 0 -add_delay [get_ports scan_en]
 
-# Time scan_en against each register's own clock
-# Its arrival on the other clock would fall under the clock-to-clock bounds of the crossings and take in every scan
-# flop and clock gate of that clock.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# Bound scan_en's arrival on the other clock
+# Each scan flop and clock gate is timed against the arrival on its own clock above. The arrival on the other clock
+# is a crossing and must keep a bound, which these give on the test enable pins. Every clock gate is on clk.
+set core_enables [concat [get_pins -of_objects $core_registers -filter "name == SE"] \
+  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]]
+set fabric_enables [get_pins -of_objects $fabric_registers -filter "name == SE"]
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to $fabric_enables $core_period
+set_false_path -hold -from [get_clocks clk] -to $fabric_enables
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to $core_enables $core_period
+set_false_path -hold -from [get_clocks hclk] -to $core_enables

@@ -52,43 +52,49 @@ if {[dict size $enable_pins] == 0} {
 }
 
 # Time every path from scan_en, setup and hold
+# Each pin needs a path launched and captured by its own clock. A path from the other clock's arrival is a crossing,
+# which may only have a setup bound.
 set failures 0
 foreach delay {max min} {
+  set label [expr {$delay eq "max" ? "setup" : "hold"}]
   set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1000000 \
     -endpoint_path_count 4 -unique_paths_to_endpoint]
-  set ends {}
+  set own {}
   set pairs {}
   set crossing 0
   foreach path $paths {
     set launch [get_name [get_property $path startpoint_clock]]
     set capture [get_name [get_property $path endpoint_clock]]
     dict incr pairs "$launch to $capture"
-    dict set ends [get_full_name [get_property $path endpoint]] 1
-    if {$launch ne $capture} {
+    if {$launch eq $capture} {
+      dict set own [get_full_name [get_property $path endpoint]] 1
+    } else {
       incr crossing
     }
   }
+  puts "check_scan_enable: $label, [llength $paths] paths ($pairs)"
   set missing 0
   foreach pin [dict keys $enable_pins] {
-    if {![dict exists $ends $pin]} {
+    if {![dict exists $own $pin]} {
       incr missing
       if {$missing <= 5} {
-        puts "  $delay: no timed path from scan_en to $pin"
+        puts "  $label: no path from scan_en to $pin on its own clock"
       }
     }
   }
-  set label [expr {$delay eq "max" ? "setup" : "hold"}]
-  puts "check_scan_enable: $label, [llength $paths] paths to [dict size $ends] endpoints ($pairs)"
+  set ok 1
   if {$missing > 0} {
-    puts "FAIL $label: $missing test enable pins without a timed path from scan_en"
-    incr failures
+    puts "FAIL $label: $missing test enable pins not timed from scan_en on their own clock"
+    set ok 0
   }
-  if {$crossing > 0} {
-    puts "FAIL $label: $crossing paths from scan_en timed against the other clock"
-    incr failures
+  if {$delay eq "min" && $crossing > 0} {
+    puts "FAIL hold: $crossing hold paths from scan_en timed across the clocks"
+    set ok 0
   }
-  if {$missing == 0 && $crossing == 0} {
-    puts "PASS $label: every test enable pin is timed from scan_en against its own clock alone"
+  if {$ok} {
+    puts "PASS $label: every test enable pin is timed from scan_en on its own clock"
+  } else {
+    incr failures
   }
 }
 
