@@ -84,7 +84,7 @@ export ECO_HOLD_MARGIN = 6
 ECO_SETTINGS = ROUTE_CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
 	DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS RCX_RULES
 
-.PHONY: route scan_stitch cts global_route detail_route fill final gds density picture handoff eco scan_sim
+.PHONY: route scan_stitch cts global_route detail_route fill final gds density picture handoff views eco scan_sim
 
 route: gds density picture
 
@@ -173,6 +173,15 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shif
 $(HANDOFF)/$(DESIGN).%: $(B)/$(FINAL).%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# Copy the text views that the top reads into views/, for committing
+# The netlist, SPEF and GDS stay in the build folder.
+VIEW_FILES = $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_func.sdc \
+	$(DESIGN)_shift.sdc latency.txt
+views: handoff
+	@test -f $(HANDOFF)/latency.txt || (echo "views: no $(HANDOFF)/latency.txt, run make signoff first"; false)
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
 
 # Timing ECO on the routed block
 eco: $(B)/7_eco.gds

@@ -50,7 +50,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 foreach name {CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-    MIN_CLOCK_LAYER PIN_LAYER MAX_UTILIZATION} {
+    MIN_CLOCK_LAYER PIN_LAYER MAX_UTILIZATION MAX_REGISTER_SINKS} {
   if {![dict exists $settings $name]} {
     result 0 settings "$name is not set in $settings_file"
     finish
@@ -246,6 +246,91 @@ proc repeated_nets {net} {
     }
   }
   return $reached
+}
+
+# Datapath register fanout, counted as the cloning stage counts it
+# Scan inputs are left out because the limit holds after placement, before the chains are stitched. The reset tree
+# and the synchronizer stages are control, and cloning leaves synchronizers whole.
+proc driving_register {pin} {
+  for {set step 0} {$step < 4 && $pin ne "NULL" && [$pin getNet] ne "NULL"} {incr step} {
+    set driver NULL
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set pin [$driver findITerm A]
+  }
+  return NULL
+}
+set sink_limit [dict get $settings MAX_REGISTER_SINKS]
+set copies 0
+foreach inst [$block getInsts] {
+  if {[regexp {_clone[0-9]+_[0-9]+$} [$inst getName]]} {
+    incr copies
+  }
+}
+set registers 0
+set over 0
+set most 0
+set most_name none
+foreach inst [expr {$copies ? [$block getInsts] : {}}] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set source [driving_register [$inst findITerm D]]
+  if {[regexp {(^|\.)(rst_leaf|reset_branch)\\?\[} $name] || [string match *stage1_q* $name]
+      || ($source ne "NULL" && [string match *stage1_q* [$source getName]])} {
+    continue
+  }
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "NULL"} {
+    continue
+  }
+  incr registers
+  set sinks 0
+  foreach net [repeated_nets $output] {
+    incr sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set cell [$iterm getInst]
+      set repeater_output NULL
+      foreach pin [$cell getITerms] {
+        if {[$pin isOutputSignal]} {
+          set repeater_output [$pin getNet]
+        }
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]] || $repeater_output eq "NULL"} {
+        incr sinks
+      }
+    }
+  }
+  if {$sinks > $sink_limit} {
+    incr over
+    puts "     $name drives $sinks sinks"
+  }
+  if {$sinks > $most} {
+    set most $sinks
+    set most_name $name
+  }
+}
+if {$copies == 0} {
+  puts "SKIP register fanout        no register copies in this checkpoint (cloning follows detailed placement)"
+} else {
+  result [expr {$registers > 0 && $over == 0}] "register fanout" \
+    "$registers datapath registers, $over over $sink_limit sinks, most $most ($most_name)"
 }
 
 # Scan flops: every flop is an SDFH with its enable on scan_en or its tree

@@ -11,6 +11,7 @@ from pathlib import Path
 
 LIMIT_SAMPLES = 208
 FIGURE = "bench_latency_samples"
+MIN_FIGURE = "bench_min_latency_samples"
 MAX_FIGURE = "bench_max_latency_samples"
 COMMITS_SEARCHED = 200
 
@@ -92,9 +93,13 @@ def main():
     latency = figure(data["figures"], FIGURE, report)
     if latency is None:
         fail(f"{report} has no {FIGURE} (no bench in the run, or the bench printed no latency)")
+    minimum = figure(data["figures"], MIN_FIGURE, report)
     maximum = figure(data["figures"], MAX_FIGURE, report)
-    handed = latency if maximum is None else max(latency, maximum)
-    print(f"  {FIGURE} {latency}, {MAX_FIGURE} {maximum if maximum is not None else 'not reported'}")
+    for name, value in ((MIN_FIGURE, minimum), (MAX_FIGURE, maximum)):
+        if value is None:
+            fail(f"{report} has no {name}, so the latency can't be shown to be the same in every bench run")
+    handed = max(latency, maximum)
+    print(f"  {FIGURE} {latency}, {MIN_FIGURE} {minimum}, {MAX_FIGURE} {maximum}")
 
     # Check the bench and the limit
     bench = data["checks"].get("bench")
@@ -105,6 +110,11 @@ def main():
         fail(f"the bench of run {run} did not pass ({bench.get('status')}), so its latency is not handed off")
     if handed > LIMIT_SAMPLES:
         fail(f"latency {handed} samples exceeds the limit of {LIMIT_SAMPLES}")
+
+    # Hold the latency constant across the bench runs
+    if minimum != maximum:
+        fail(f"latency changes between bench runs, from {minimum} to {maximum} samples "
+             f"({MIN_FIGURE} differs from {MAX_FIGURE})")
 
     # Identify the commit
     print(f"  matching the run's inputs with the last {COMMITS_SEARCHED} commits")
@@ -125,10 +135,11 @@ def main():
         out = root / out
     out.parent.mkdir(parents=True, exist_ok=True)
     lines = [
+        f"# {data['name']} latency, written by scripts/report_latency.py (make signoff) from {args.report}",
         f"latency_samples {handed}",
         f"limit_samples {LIMIT_SAMPLES}",
         f"{FIGURE} {latency}",
-        f"{MAX_FIGURE} {maximum if maximum is not None else 'not_reported'}",
+        f"{MAX_FIGURE} {maximum}",
         f"run {run}",
         f"report {args.report}",
         f"configuration {data['name']}",

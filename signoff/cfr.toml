@@ -142,3 +142,61 @@ reason = "raw core reset into the reset synchronizer, in every mode"
 # Activity for power
 [power]
 workload = "test=workload"
+
+# Hand-off views
+# make views copies the text views of the signed-off build into views/; the netlist, SPEF and GDS are built by
+# make handoff and not committed.
+[[rebuilt]]
+committed = "views/cfr.lef"
+built = "$build/handoff/cfr.lef"
+
+[[rebuilt]]
+committed = "views/cfr_*.lib"
+built = "$build/handoff/cfr_*.lib"
+
+[[rebuilt]]
+committed = "views/cfr_*.sdc"
+built = "$build/handoff/cfr_*.sdc"
+
+[[rebuilt]]
+committed = "views/latency.txt"
+built = "$build/handoff/latency.txt"
+
+# Faults for the own checks
+# The latency faults are planted in a copy of a committed bench report, because a whole run empties
+# build/signoff/cfr before this check could read the run's own report.
+[[fault]]
+name = "latency_over_limit"
+build = "python3 tests/faults/latency_report.py over_limit tests/faults/report_bench_pass.json"
+command = "python3 scripts/report_latency.py tests/faults/report_bench_pass.json --allow-uncommitted --out build/faults/latency.txt"
+says = "exceeds the limit of 208"
+
+[[fault]]
+name = "latency_varies"
+build = "python3 tests/faults/latency_report.py varies tests/faults/report_bench_pass.json"
+command = "python3 scripts/report_latency.py tests/faults/report_bench_pass.json --allow-uncommitted --out build/faults/latency.txt"
+says = "latency changes between bench runs"
+
+[[fault]]
+name = "ahb_response_no_reset"
+patch = "tests/faults/ahb_response_no_reset.patch"
+command = "scripts/check_reset_xprop.sh"
+says = "check_reset_xprop: rtl FAIL"
+
+# The scan shift simulation runs as make scan_sim runs it, without make, so that no stage of the flow can rerun
+# in the copy.
+[[fault]]
+name = "scan_link_cut"
+build = "FAULT_ODB=$build/$final.odb openroad -no_init -no_splash -threads 1 -exit tests/faults/scan_link.tcl"
+command = "scripts/scan_shift_sim $build/$final.odb $build/reports/scan_chains.txt"
+says = "is cut at"
+needs = ["$build/$final.odb"]
+release = true
+
+# The floorplan check counts the sinks of each datapath register as the cloning stage does.
+[[fault]]
+name = "register_fanout_25"
+build = "FAULT_ODB=$build/$final.odb openroad -no_init -no_splash -threads 1 -exit tests/faults/register_fanout.tcl"
+command = "CHECK_BUILD_DIR=$build CHECK_ODB=$build/$final.odb openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl"
+says = "FAIL register fanout"
+needs = ["$build/$final.odb", "$build/2_1_floorplan.odb"]
