@@ -175,13 +175,14 @@ $(HANDOFF)/$(DESIGN).%: $(B)/$(FINAL).%
 	cp $< $@
 
 # Copy the text views that the top reads into views/, for committing
-# The netlist, SPEF and GDS stay in the build folder.
+# The netlist, SPEF and GDS stay in the build folder. latency.txt is written by make signoff after its sign-off run.
 VIEW_FILES = $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_func.sdc \
-	$(DESIGN)_shift.sdc latency.txt
+	$(DESIGN)_shift.sdc
 views: handoff
-	@test -f $(HANDOFF)/latency.txt || (echo "views: no $(HANDOFF)/latency.txt, run make signoff first"; false)
 	@mkdir -p views
 	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
+	@if [ -f $(HANDOFF)/latency.txt ]; then cp $(HANDOFF)/latency.txt views/; \
+	else echo "views: no $(HANDOFF)/latency.txt yet, views/latency.txt left as it is"; fi
 
 # Timing ECO on the routed block
 eco: $(B)/7_eco.gds

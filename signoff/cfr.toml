@@ -145,7 +145,8 @@ workload = "test=workload"
 
 # Hand-off views
 # make views copies the text views of the signed-off build into views/; the netlist, SPEF and GDS are built by
-# make handoff and not committed.
+# make handoff and not committed. views/latency.txt comes from the sign-off run's own report, so it is written after
+# the run and not compared here.
 [[rebuilt]]
 committed = "views/cfr.lef"
 built = "$build/handoff/cfr.lef"
@@ -157,10 +158,6 @@ built = "$build/handoff/cfr_*.lib"
 [[rebuilt]]
 committed = "views/cfr_*.sdc"
 built = "$build/handoff/cfr_*.sdc"
-
-[[rebuilt]]
-committed = "views/latency.txt"
-built = "$build/handoff/latency.txt"
 
 # Faults for the own checks
 # The latency faults are planted in a copy of a committed bench report, because a whole run empties
