@@ -84,7 +84,8 @@ export ECO_HOLD_MARGIN = 6
 ECO_SETTINGS = ROUTE_CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
 	DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS RCX_RULES
 
-.PHONY: route scan_stitch cts global_route detail_route fill final gds density picture handoff views eco scan_sim
+.PHONY: route scan_stitch cts global_route detail_route fill final gds density picture image_final handoff views eco \
+	scan_sim
 
 route: gds density picture
 
@@ -153,6 +154,16 @@ $(B)/6_final.png: $(call hashes,$(B)/6_final.gds flow/picture.py)
 	@echo "picture: running flow/picture.py, log $(B)/logs/6_picture.log"
 	@$(KLAYOUT) -zz -r flow/picture.py > $(B)/logs/6_picture.log 2>&1 || (tail -25 $(B)/logs/6_picture.log; false)
 	@grep -h "^\[cfr\]" $(B)/logs/6_picture.log || true
+
+# Picture of the signed-off block for the README: cells by band, SRAMs, pins and straps
+image_final: $(B)/7_bands.png
+$(B)/7_bands.png: export IMAGE_DATABASE = $(FINAL)
+$(B)/7_bands.png: export IMAGE_NAME = 7_bands
+$(B)/7_bands.png: $(call hashes,$(B)/$(FINAL).odb flow/image.tcl flow/image.py flow/bands.tcl)
+	@mkdir -p $(B)/logs
+	@echo "image_final: writing $@"
+	@($(OPENROAD) flow/image.tcl && $(KLAYOUT) -b -r flow/image.py) > $(B)/logs/7_image.log 2>&1 \
+		|| (tail -25 $(B)/logs/7_image.log; false)
 
 # Hand-off views
 # Each timing view is written in a session with its corner alone, because with several loaded every view gets
