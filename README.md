@@ -13,9 +13,10 @@ Routed layout of run 09 (RTL 1d03ecd), which the ECO of run 10 changed in 265 ce
 GDS over the bands, the six SRAMs upright on the south edge.
 `runs/pictures/` also holds the placed bands (run 05) and the routed wire density map (run 09).
 
-The block is **signed off**: the whole sign-off run of run 10 (the timing ECO on run 09's routed database, RTL
-1d03ecd) ends SIGNOFF PASS, with 28 checks passed and antenna, frozen, rebuilt, levels, faults and record not
-applicable. `signoff/pending` is empty, and `runs/signoff.csv` holds that run's figures.
+The last sign-off is of RTL 1d03ecd: the whole sign-off run of run 10 (the timing ECO on run 09's routed database)
+ends SIGNOFF PASS. The RTL has since changed at commit af80ea3, which fixes the register handshake across short
+resets (Design review, DR-20 and DR-21), and run 11 takes that RTL from a clean checkout through the flow. Until
+run 11's sign-off is recorded here, the figures below are those of runs 09 and 10 on RTL 1d03ecd.
 
 ## Targets and results
 
@@ -58,13 +59,15 @@ The block has one level, so flat timing across a hierarchy does not apply to it.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 1d03ecd. Its last changes came from the sign-off gate-level simulation and RTL
-comparison of run 07 (Design review, DR-18 and DR-19). From here an RTL change needs a reason from a report, a
-review or a failing test, written in its commit.
+The RTL was frozen at commit 1d03ecd. It changed once since, at commit af80ea3, for the failing bench run
+``reset_handshake`` (Design review, DR-20 and DR-21). An RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
 
 The die outline is 280.80 x 70.20 um (4:1, long side east-west), with a core of 278.64 x 68.04 um (252 rows) at a
 1.08 um margin, from 51.8% starting utilization of the frozen netlist: 7,900.0 um² of cells and 1,919.5 um² of
-macros, 59,962 cells (run 09; Specification, Core and die).
+macros, 59,962 cells (run 09; Specification, Core and die). The outline is written into the floorplan settings
+(`DIE_AREA`, `CORE_AREA`) and into the locked limits; the floorplan stage still derives it from the netlist's area
+and prints both. The netlist of af80ea3 (60,150 cells, 7,926.0 um² of cells) fills 51.9% of the same core (run 11).
 
 ## Known weaknesses
 
@@ -73,17 +76,14 @@ Found by the runs or by reading them, and not changed:
 * The SRAM Liberty views are typical only, so every path through an SRAM is an estimate at SS and FF; the read
   paths keep over 500 ps of slack for that reason (DR-11).
 * The sign-off DRC deck ran on 47 of the die's 232 windows in runs 08 to 10, as the check samples them.
-* The bench starts every register at 0. Random starts are covered by sign-off's gate-level simulation; the RTL
-  runs from random starts (DR-18) were made by hand and are not in CI.
+* The testbench starts every register at 0. `scripts/check_random_start.sh` (in CI) runs three bench runs on the
+  RTL from two random starts and from all ones; the all-ones start alone does not catch DR-18's fault.
 * The floorplan check's failing test breaks the settings on a placed database, where the chains are not yet
   stitched; its chain tracing through buffers was seen to fail only on run 09's database before commit 5cc019c.
-* The ECO repairs hold to a 10 ps margin, which added 247 hold buffers where sign-off missed at one pin.
-* The floorplan script derives the die from the synthesized area; the frozen outline is not yet written into the
-  settings, so a netlist whose area moved by more than a row's worth would move it.
 * ABC's delay target has no effect on this netlist, and the interpolator's adders stay ripple-like; they are the
   tightest functional paths.
-* The Makefile's content records can rerun a stage whose inputs did not change (a record written after its
-  target); the runs of this session were resumed with make's ``-o``.
+* The register handshake's waits after a reset were sized for the nominal clock ratio (2.5 ns against 941 ps) and
+  simulated at it only.
 
 ## Documents
 
@@ -103,21 +103,24 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's self test, checks that the committed cases are what `model/gen_cases.py` writes, runs
 `signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants`, runs the four-state reset check
-(`scripts/check_reset_xprop.sh`, also on a deliberately broken copy), takes the design through global and detailed placement, checks the placed database for unconstrained endpoints, constraints
-that match nothing, illegal macros and unconnected supplies (`scripts/check_placed.sh`, also shown to fail on broken
-inputs), runs `signoff run --early` on it and holds it to the floorplan and scan targets with
-`scripts/check_floorplan.tcl`, also shown to fail on a broken copy of the settings. On a clean clone it takes about
-17 minutes.
+(`scripts/check_reset_xprop.sh`) and the testbench on the RTL from two random starts and from all ones
+(`scripts/check_random_start.sh`), each also on a deliberately broken copy of the RTL, takes the design through
+global and detailed placement, checks the placed database for unconstrained endpoints, constraints that match
+nothing, illegal macros and unconnected supplies (`scripts/check_placed.sh`, also shown to fail on broken inputs),
+runs `signoff run --early` on it and holds it to the floorplan and scan targets with `scripts/check_floorplan.tcl`,
+also shown to fail on a broken copy of the settings. On a clean clone it takes about 26 minutes.
 
 Other targets: `make synth`, `make place` (through detailed placement, cloning and repair), `make route` (scan
 stitching, clock tree, global and detailed routing, fill, final stage, GDS, wire density map and layout picture),
 `make eco` (the scripted timing ECO on the routed database, which writes `7_eco.*`), `make handoff` (Liberty and
-SPEF one corner a session, LEF, netlist, SDC and GDS), and `make signoff` (every stage to the ECO database, then the
-whole sign-off run on it, `scripts/report_latency.py` and the project's own checks: the four-state reset check, the
-scan shift simulation of every chain and the floorplan check of the final database). A whole run from a clean
-checkout takes about three hours on 8 threads, most of it in placement repair, the clock tree and the two detailed
-routings. Build outputs go to `build/`, which may be
-a link to a scratch disk.
+SPEF one corner a session, LEF, netlist, SDC of both modes and GDS, from the ECO database), `make image_final` (the
+picture above), `make views` (copies the text views into `views/`) and `make signoff` (every stage to the ECO
+database and the views, then the whole sign-off run on it, `scripts/report_latency.py` and the project's own
+checks: the four-state reset check, the scan shift simulation of every chain, the scan enable timing check and the
+floorplan check of the final database). From a clean checkout, run 11 reached the routed final database in 3 h 3
+min on 8 threads of this machine, 1 h 51 min of it in detailed routing. A stage reruns only when
+the content of one of its inputs or settings changes. Build outputs go to `build/`, which may be a link to a scratch
+disk.
 
 Tools the project needs, all on the PATH: `signoff` (the sign-off command; only its SIGNOFF PASS signs the block
 off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make.
