@@ -4,7 +4,7 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_CONFIG = signoff/cfr.toml
 MODEL = python3
 
-.PHONY: check_placed check_scan_enable ci_placed ci ci_model ci_function ci_flow ci_early ci_floorplan ci_xprop signoff own_checks
+.PHONY: check_placed check_scan_enable check_views ci_placed ci ci_model ci_function ci_flow ci_early ci_floorplan ci_xprop signoff own_checks
 
 # Model self test, and the committed cases against a fresh generation
 ci_model:
@@ -61,11 +61,18 @@ check_scan_enable:
 	FINAL=$(FINAL) openroad -no_init -no_splash -exit scripts/check_scan_enable.tcl
 	FINAL=$(FINAL) scripts/test_check_scan_enable.sh
 
+# Hand-off views as the top will use them: Liberty against flat timing, LEF against the layout, abutment
+check_views:
+	scripts/check_liberty_flat.sh $(B)/handoff
+	python3 scripts/check_lef.py $(B)/handoff $(B)/$(FINAL).def
+	python3 scripts/check_abutment.py $(B)/handoff $(B)/$(FINAL).def
+
 # Whole sign-off run and the project's own checks
 own_checks:
 	scripts/check_reset_xprop.sh --self-test
 	$(MAKE) scan_sim
 	$(MAKE) check_scan_enable
+	$(MAKE) check_views
 	CHECK_BUILD_DIR=$(B) CHECK_ODB=$(B)/$(FINAL).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The own checks run even when the sign-off run fails, and the target then fails with it.

@@ -4,10 +4,12 @@ set corners [list $corner]
 set input_checkpoint $::env(HANDOFF_DATABASE).odb
 set ::clock_tree_built 1
 
-# Leave out the ports' driving cells
+# Leave out the ports' driving cells and loads
 # write_timing_model would count a port's driving cell into every arc of the view, and the top would then read
-# hold from the block as better than it is.
+# hold from the block as better than it is. An output load would be counted twice, once in the view's arcs and
+# again by the top.
 proc ::set_driving_cell {args} {}
+proc ::set_load {args} {}
 
 source flow/load_corners.tcl
 
