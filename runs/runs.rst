@@ -120,5 +120,16 @@ after the last stage reached, macros excluded.
      - 70,609 placed with fill
      - 9,704
      - 10-eco-signoff.rst
+   * - 11
+     - af80ea3
+     - clean checkout to the final stage; ECO stopped in detailed routing (DRT-1231)
+     - +3.9 (final stage, SS)
+     - 0
+     - +2.8 (final stage, FF)
+     - 0
+     - 0 router (final stage)
+     - not counted
+     - not counted
+     - 11-handshake-fix-clean-checkout.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.

@@ -13,10 +13,13 @@ Routed layout of run 09 (RTL 1d03ecd), which the ECO of run 10 changed in 265 ce
 GDS over the bands, the six SRAMs upright on the south edge.
 `runs/pictures/` also holds the placed bands (run 05) and the routed wire density map (run 09).
 
-The last sign-off is of RTL 1d03ecd: the whole sign-off run of run 10 (the timing ECO on run 09's routed database)
-ends SIGNOFF PASS. The RTL has since changed at commit af80ea3, which fixes the register handshake across short
-resets (Design review, DR-20 and DR-21), and run 11 takes that RTL from a clean checkout through the flow. Until
-run 11's sign-off is recorded here, the figures below are those of runs 09 and 10 on RTL 1d03ecd.
+The block is **not signed off at its current RTL**. The last sign-off is of RTL 1d03ecd: the whole sign-off run of
+run 10 (the timing ECO on run 09's routed database) ends SIGNOFF PASS. The RTL has since changed at commit af80ea3,
+which fixes the register handshake across short resets (Design review, DR-20 and DR-21). Run 11 took that RTL from
+a clean checkout through detailed routing and the final stage (0 overflow, 0 router violations, +3.9 ps setup at
+SS and +2.8 ps hold at FF before the ECO), and its ECO stopped in detailed routing on a pin that lost its access
+points (`runs/11-handshake-fix-clean-checkout.rst`). The figures in the table below are those of runs 09 and 10 on
+RTL 1d03ecd. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -84,6 +87,14 @@ Found by the runs or by reading them, and not changed:
   tightest functional paths.
 * The register handshake's waits after a reset were sized for the nominal clock ratio (2.5 ns against 941 ps) and
   simulated at it only.
+* The ECO's detailed routing can stop on a pin that the ECO's legalization left without access (run 11,
+  DRT-1231); the ECO must first destroy the wires of the nets on the cells beside its new cells.
+* The hand-off view checks (`make check_views`) fail on views of run 11's final database: the LEF's obstructions
+  cover the pins and leave strips along the long edges open, signal wires lie in the 1.08 um margins of the long
+  edges, and the shift constraints view keeps the functional case analysis on `scan_en`. The output loads in the
+  Liberty views are fixed in the flow but no view has been rebuilt since.
+* The ECO repairs hold to 6 ps for flat timing at the top; the flat check measured hold inside two instances 1.6 ps
+  better than the block alone, so the margin is not backed by this block's own figure (run 11).
 
 ## Documents
 
