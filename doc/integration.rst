@@ -7,13 +7,60 @@ takes its samples from the band combiner on its west side and passes them to the
 long north and south edges abut the neighbouring paths, so they carry no pins. The registers are reached from an
 AHB-Lite bridge across the die.
 
+Every figure below names the run that made it. Run 10 is the signed-off block of RTL 1d03ecd. Run 11 is RTL af80ea3,
+which fixes the register handshake across short resets, routed from a clean checkout to its final stage; its timing
+ECO did not finish, so it has no hand-off views or sign-off yet. Figures that depend on the SRAM timing rest on a
+typical-only SRAM model and are estimates.
+
+Views
+=====
+
+``make handoff`` builds the views from the database that sign-off judges (``build/cfr/7_eco.odb``), and
+``make views`` copies the text views into ``views/``. The sign-off run compares each committed view with the one
+just built. Each timing view is written in an OpenROAD session with its corner alone and from constraints without a
+driving cell on any input, so that no arc carries the driver's delay and the fast view has the fast clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - View
+     - File
+     - Content
+   * - LEF abstract
+     - ``views/cfr.lef``
+     - 280.80 x 70.20 um, signal pins on M4, VDD and VSS pins on M7, obstructions on M1 to M7
+   * - Liberty
+     - ``views/cfr_ss.lib``, ``cfr_tt.lib``, ``cfr_ff.lib``
+     - timing model of the routed block with extracted parasitics, one corner each
+   * - SDC
+     - ``views/cfr_func.sdc``, ``cfr_shift.sdc``
+     - the block's constraints of both modes, as read on the routed block
+   * - latency
+     - ``views/latency.txt``
+     - the latency that the testbench measured, with the sign-off run and commit that it matches
+   * - netlist
+     - ``build/cfr/handoff/cfr.v``
+     - the sign-off netlist with scan chains, register copies and hold buffers
+   * - SPEF
+     - ``build/cfr/handoff/cfr_ss.spef`` and the TT and FF files
+     - extraction of the routed block; the kit has one set of extraction rules, so the three files are equal
+   * - GDS
+     - ``build/cfr/handoff/cfr.gds``
+     - the routed block with the kit's cell layouts; the SRAMs are outlines with pins, since the kit has no GDS
+       for them
+
+The netlist, SPEF and GDS are not committed. No view of RTL af80ea3 has been committed yet. The checks of
+``make check_views`` (Liberty against flat timing, the LEF against the layout, abutment) fail on the views of run 11's
+final database; the faults are listed in the run's record and under Abutment below.
+
 Pins and edges
 ==============
 
-All pins are on M4. The input stream, the AHB-Lite port, the clocks, the resets and scan are on the west edge, and the
-output stream is on the east edge. Along the west edge, from south to north, the AHB-Lite port takes the lower 45% of
-the edge, the clocks, ``rst_n`` and scan the next 15%, and the input stream the upper 40%. Both streams are placed in
-bit order.
+All signal pins are on M4. The input stream, the AHB-Lite port, the clocks, the resets and scan are on the west edge,
+and the output stream is on the east edge. Along the west edge, from south to north, the AHB-Lite port takes the lower
+45% of the edge, the clocks, ``rst_n`` and scan the next 15%, and the input stream the upper 40%. Both streams are
+placed in bit order.
 
 .. list-table::
    :header-rows: 1
@@ -58,15 +105,53 @@ Clocks
 ``clk`` runs at 1.0625 GHz (941 ps) and ``hclk`` at 400 MHz (2.5 ns). The two are asynchronous, and the block needs
 no phase relation between them. The register crossing does rely on their ratio. After a fabric reset the payload is
 held for two ``hclk`` periods, which must cover the four ``clk`` periods that the core needs to see the request fall,
-so the ``hclk`` period must be at least twice the ``clk`` period.
+so the ``hclk`` period must be at least twice the ``clk`` period. The waits of the handshake after a reset (eight
+``clk`` cycles of the fabric's quiet level, three ``hclk`` edges after a fabric reset) were sized for the nominal
+ratio of 2.66 and simulated at it only.
 
-In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
-``hclk``. In functional mode ``scan_en`` must be tied to 0.
+Both clocks have their own tree inside the block, balanced from the pin. Balance the top's tree to the insertion
+delay below, which is the delay from the pin to the clock pins of the registers and SRAMs.
 
-Both clocks must run while their resets are asserted, because the flops have synchronous resets.
+.. list-table:: Clock insertion delay, pin to clock pins, rising edge, min to max over the clock pins
+   :header-rows: 1
+   :widths: 25 25 25 25
 
-Resets
-======
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 287 to 389 ps
+     - 210 to 289 ps
+     - 168 to 234 ps
+   * - ``hclk``
+     - 70 to 85 ps
+     - 51 to 62 ps
+     - 40 to 50 ps
+
+The figures come from ``scripts/report_insertion.tcl`` on run 11's final database with its parasitics, one corner a
+session, and include the 5% early and late derates. The ECO that follows adds no cell on a clock net. The spread
+on ``clk`` also holds the SRAMs, which the tree clocks from buffers beside its leaves.
+
+Port timing
+===========
+
+Run 10's sign-off met every port budget at SS, TT and FF in both modes. In flat timing of run 11's final database
+against the budgets, with the constraints' derates and drivers, a top that reads the Liberty views sees the input
+ports 25.5 ps optimistic in setup and 23.6 ps in hold at SS (5.7 ps in hold at FF), because the views carry no
+derate and their pins see no port net; leave that margin on the block's inputs.
+
+Hold margin inside the block
+============================
+
+Inside the block, hold is repaired to 6 ps at SS and FF by the timing ECO, rather than to 0. Flat timing at a top has
+read hold on paths inside an ASAP7 block of this size 4 to 6 ps worse than the block timed alone. For this block the
+flat check measured the opposite: two instances behind one BUFx12 on each clock had a worst internal hold of +4.4 ps
+at FF against +2.8 ps alone (run 11, final stage, top clock nets without wire parasitics). The margin cost 19 hold
+buffers in run 11's ECO, against 247 for run 10's 10 ps.
+
+Resets and programming
+======================
 
 The two resets are independent. Apart from their overlap at power-up, described below, the block needs no order
 between them.
@@ -79,15 +164,72 @@ between them.
 
 At power-up, assert both, and hold ``ahb_hresetn`` low for at least three ``hclk`` edges while ``rst_n`` is low and
 ``clk`` is running. No access may start before then, because the synchronizers of the register crossing have no reset
-and only become defined through the resets of both sides. Either reset can then be released first. After ``rst_n``
-rises, register accesses end with ERROR until the core has recovered, so software should read ID until it ends OKAY
-before it programs the block. The block then runs in bypass with both thresholds at 0xFFFF. Software loads the pulse
-tables, writes the thresholds and clears CONTROL.BYPASS. The Interface, section Pulse tables, gives the order of
-these steps.
+and only become defined through the resets of both sides. Either reset can then be released first.
 
-A core reset alone restarts the datapath and returns the registers to their reset values. The output then
-carries zeros for as many valid samples as the latency. A fabric reset alone leaves the datapath and its
-settings running.
+Program the block as follows.
+
+#. After ``rst_n`` rises, register accesses end with ERROR until the core has recovered. Read ID until the read ends
+   OKAY.
+#. The block now runs in bypass with both thresholds at 0xFFFF. Load the pulse tables while BYPASS is 1.
+#. Write the two thresholds.
+#. Clear CONTROL.BYPASS.
+
+The Interface, section Pulse tables, gives the details of these steps. A core reset alone restarts the datapath and
+returns the registers to their reset values. The output then carries zeros for as many valid samples as the latency.
+A fabric reset alone leaves the datapath and its settings running.
+
+Scan
+====
+
+The block has eight scan chains, seven on ``clk`` and one on ``hclk``, stitched by placement after the flops were
+swapped for scan flops. In shift both clocks run at 100 MHz and ``scan_en`` is 1. In functional mode ``scan_en`` must
+be tied to 0. ASAP7's scan flop has only an inverted output, so each flop inverts the data it shifts, and a chain of
+odd length delivers its input inverted. The chains hold 6,946 flops in all.
+
+.. list-table:: Scan chains (run 11)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk``
+     - 977
+     - inverted
+   * - 1
+     - ``clk``
+     - 976
+     - same polarity
+   * - 2
+     - ``clk``
+     - 977
+     - inverted
+   * - 3
+     - ``clk``
+     - 976
+     - same polarity
+   * - 4
+     - ``clk``
+     - 977
+     - inverted
+   * - 5
+     - ``clk``
+     - 976
+     - same polarity
+   * - 6
+     - ``clk``
+     - 977
+     - inverted
+   * - 7
+     - ``hclk``
+     - 110
+     - same polarity
+
+``scan_en`` is timed in shift mode at every scan flop and clock gate against that register's own clock, with the
+tester's arrival 2 ns after each clock edge. The scan shift simulation of run 11 shifted a pattern through every chain
+of the sign-off netlist.
 
 Latency
 =======
@@ -96,106 +238,35 @@ The latency is 206 valid samples, constant for any valid pattern and within the 
 rate of 983.04 Msps, 206 samples are 209.6 ns. The output's valid pattern repeats the input's pattern a fixed number
 of ``clk`` cycles later.
 
-The figure handed to the top is the one that the testbench measures, which it prints as ``FIGURE latency_samples``.
-``scripts/report_latency.py`` reads it from the report of a sign-off run whose testbench passed, checks it against
-the limit, and writes it to ``build/cfr/handoff/latency.txt`` together with the run and the commit that it matches.
+The figure handed to the top is the one that the testbench measures in every run, which it prints as
+``FIGURE latency_samples``. ``scripts/report_latency.py`` reads it from the report of the sign-off run, checks that it
+is within the limit and the same in every run, and writes ``build/cfr/handoff/latency.txt`` with the run and the
+commit that it matches, which ``make views`` copies to ``views/``.
 
 Power
 =====
 
 The block's power pins are the VDD and VSS straps on M7, which run north to south across the full height. The chip
 grid lands on them from above. Inside the block, M5 and M6 straps and the M1 and M2 rails carry the supply to the
-cells, and a macro grid joins the SRAMs' M4 power pins to M5. The positions and widths of the straps are in the LEF
-abstract.
+cells, and a macro grid joins the SRAMs' M4 power pins to M5.
+
+Run 10 drew 46.4 mW on the testbench's workload at TT, 32.5 mW of it in the SRAMs and 0.94 mW of leakage, all on the
+one VDD rail. Its static IR drop was 1.31% (9.2 mV) of the supply. The analysis takes the SRAMs at 8.8 mW in all
+(1.2 mW for each 256x32 macro and 2.0 mW for each two-port macro) and the logic at the activity of the workload.
 
 Static IR drop inside the block is held to 3% of the supply on each rail, measured from the M7 pins. The drop of the
-chip grid above the pins adds to it, so the chip's budget must allow for the block's 3%. The analysis takes the
-SRAMs at 8.8 mW in all (1.2 mW for each 256x32 macro and 2.0 mW for each two-port macro) and the logic at the activity
-of the testbench's workload run.
+chip grid above the pins adds to it, so the chip's budget must allow for the block's 3%.
 
-Hand-off views
-==============
+Abutment
+========
 
-``make handoff`` builds the hand-off views from the final database into ``build/cfr/handoff/``. Each timing view is
-written in an OpenROAD session with its corner alone, because with several corners loaded every view gets the slow
-corner's clock-to-output.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 50
-
-   * - View
-     - File
-     - Built from
-   * - GDS
-     - ``cfr.gds``
-     - the final DEF, with the kit's cell layouts merged; the SRAMs are outlines with pins (the kit ships no GDS
-       for them)
-   * - LEF abstract
-     - ``cfr.lef``
-     - the final database, with pins, M7 supply pins and obstructions
-   * - Liberty
-     - ``cfr_ss.lib``, ``cfr_tt.lib``, ``cfr_ff.lib``
-     - timing model of the routed block with extracted parasitics, one corner a session
-   * - SPEF
-     - ``cfr_ss.spef``, ``cfr_tt.spef``, ``cfr_ff.spef``
-     - extraction of the routed database
-   * - netlist
-     - ``cfr.v``
-     - the final netlist with scan chains, clones and hold buffers, as sign-off checks it
-   * - SDC
-     - ``cfr.sdc``
-     - the functional constraints as written by the final stage; ``constraints/cfr_shift.sdc`` gives shift mode
-
-Figures in the Liberty view that depend on the SRAM timing rest on a typical-only SRAM model and are estimates.
-
-Measured results
-================
-
-The figures below come from the whole sign-off runs of run 09 (RTL 1d03ecd, sign-off at commit 43166f0) and of run
-10, the timing ECO on it, which ends SIGNOFF PASS (sign-off at commit f13e677); the README keeps the table of every
-target, and ``runs/runs.rst`` the records. The hand-off views are of run 10's database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Item
-     - Target
-     - Measured
-   * - latency (valid samples)
-     - limit 208
-     - 206 in every run
-   * - throughput in the workload (ppm)
-     - 1,000,000
-     - 1,000,000
-   * - input duty in the workload (ppm)
-     - at least 925,000
-     - 925,074
-   * - die
-     - 4:1, 52% starting utilization
-     - 280.80 x 70.20 um, 51.8%, frozen with the RTL at commit 1d03ecd
-   * - setup at SS, ``clk`` and ``hclk``
-     - 941 ps and 2.5 ns
-     - +9.2 ps, the worst over both clocks (run 10)
-   * - hold, functional and shift modes, at SS, TT and FF
-     - no violations
-     - +15.2, +12.5 and +9.0 ps (run 10)
-   * - SRAM read paths at SS
-     - at least 90 ps of slack
-     - +506.1 ps or more (run 09)
-   * - static IR drop
-     - at most 3% per rail
-     - 1.31%
-   * - power on the workload
-     - reported
-     - 46.4 mW
-   * - SLVT share of cells
-     - at most 28%
-     - 2.4%
-   * - datapath register fanout after placement
-     - at most 24 sinks
-     - 24
-   * - DRC and LVS
-     - clean
-     - 0 deck violations on 47 of 232 windows; LVS traced clean (the kit has no LVS deck)
+The long edges carry no pins. The M1 and M2 rails run east to west along every row and end at the core, 1.08 um
+inside the die. The M7 supply pins run north to south from 1.071 um to 69.129 um at a 10.8 um pitch, 26 for each of
+VDD and VSS, so the same pattern repeats in every instance of the row, and no supply shape reaches the long edges.
+In the GDS of run 11's final database no shape lies outside the die, and two instances placed as in the row
+(translated, or mirrored about the long edge) meet in no shape: the nearest approach was 0.234 um on M5 with the
+mirrored copy. Signal wires on M2 to M7 do run inside the 1.08 um margins of both long edges (78 nets at the south
+edge, down to 0.117 um from it, and 22 at the north), so keep top-level routing out of 1.08 um on each side of the
+seams until the flow keeps the block's wires out of the margins. The LEF's obstructions do not yet describe this
+exactly, since they cover each layer with one rectangle that leaves strips of 0.117 um (south) and 0.841 um
+(north) open.
