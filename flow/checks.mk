@@ -4,7 +4,7 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_CONFIG = signoff/cfr.toml
 MODEL = python3
 
-.PHONY: check_placed check_scan_enable check_views ci_placed ci ci_model ci_function ci_flow ci_early ci_floorplan ci_xprop signoff own_checks
+.PHONY: check_placed check_scan_enable check_views check_liberty_view check_lef_view check_abutment_view ci_placed ci ci_model ci_function ci_flow ci_early ci_floorplan ci_xprop signoff own_checks
 
 # Model self test, and the committed cases against a fresh generation
 ci_model:
@@ -62,9 +62,14 @@ check_scan_enable:
 	FINAL=$(FINAL) scripts/test_check_scan_enable.sh
 
 # Hand-off views as the top will use them: Liberty against flat timing, LEF against the layout, abutment
-check_views:
+# Each check has a target of its own, with no prerequisites, so that the faults check can run one in a copy of the
+# build without remaking anything.
+check_views: check_liberty_view check_lef_view check_abutment_view
+check_liberty_view:
 	scripts/check_liberty_flat.sh $(B)/handoff
+check_lef_view:
 	python3 scripts/check_lef.py $(B)/handoff $(B)/$(FINAL).def
+check_abutment_view:
 	python3 scripts/check_abutment.py $(B)/handoff $(B)/$(FINAL).def
 
 # Whole sign-off run and the project's own checks

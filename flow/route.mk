@@ -73,7 +73,7 @@ DENSITY_SETTINGS = DENSITY_LAYERS DENSITY_TILE_UM KLAYOUT_TECH TECH_LEF CELL_LEF
 
 # Hand-off views
 # The run that the views' headers name
-export HANDOFF_RUN = 11
+export HANDOFF_RUN = 12
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF HANDOFF_DATABASE HANDOFF_RUN
 
@@ -86,7 +86,10 @@ HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF HANDOFF_DATABASE H
 FINAL = 7_eco
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 6
-ECO_SETTINGS = ROUTE_CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
+# Wires within this distance (um) of an ECO cell are taken up and routed again; routing attempts on DRT-1231.
+export ECO_REROUTE_HALO = 1.08
+export ECO_ROUTE_ATTEMPTS = 3
+ECO_SETTINGS = ROUTE_CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REROUTE_HALO ECO_ROUTE_ATTEMPTS REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
 	DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS RCX_RULES
 
 .PHONY: route scan_stitch cts global_route detail_route fill final gds density picture image_final handoff views eco \
@@ -182,10 +185,18 @@ $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: \
 		$(call hashes,$(B)/$(FINAL).odb flow/handoff.tcl $(CORNER_INPUTS)) $(B)/settings/HANDOFF.txt
 	@mkdir -p $(HANDOFF)
 	$(call run_openroad,handoff_$*,handoff)
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc &: \
-		$(call hashes,$(B)/$(FINAL).odb flow/handoff_abstract.tcl $(CORNER_INPUTS) $(SDC_SHIFT)) $(B)/settings/HANDOFF.txt
+# The abstract and each mode's constraints are written in a session of their own.
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc &: export HANDOFF_MODE = func
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc &: $(call hashes,$(B)/$(FINAL).odb flow/handoff_abstract.tcl \
+		flow/abstract_obs.py $(CORNER_INPUTS)) $(B)/settings/HANDOFF.txt
 	@mkdir -p $(HANDOFF)
-	$(call run_openroad,handoff_abstract,handoff_abstract)
+	$(call run_openroad,handoff_func,handoff_abstract)
+	python3 flow/abstract_obs.py $(HANDOFF)/$(DESIGN).lef.abstract $(HANDOFF)/$(DESIGN).lef
+$(HANDOFF)/$(DESIGN)_shift.sdc: export HANDOFF_MODE = shift
+$(HANDOFF)/$(DESIGN)_shift.sdc: $(call hashes,$(B)/$(FINAL).odb flow/handoff_abstract.tcl $(CORNER_INPUTS) \
+		$(SDC_SHIFT)) $(B)/settings/HANDOFF.txt
+	@mkdir -p $(HANDOFF)
+	$(call run_openroad,handoff_shift,handoff_abstract)
 $(HANDOFF)/$(DESIGN).%: $(B)/$(FINAL).%
 	@mkdir -p $(HANDOFF)
 	cp $< $@

@@ -197,3 +197,31 @@ build = "FAULT_ODB=$build/$final.odb openroad -no_init -no_splash -threads 1 -ex
 command = "CHECK_BUILD_DIR=$build CHECK_ODB=$build/$final.odb openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl"
 says = "FAIL register fanout"
 needs = ["$build/$final.odb", "$build/2_1_floorplan.odb"]
+
+
+# Hand-off views: each of the project's view checks, run through make as make signoff runs it, on a copy of the
+# build with one view broken by tests/faults/break_view.py.
+[[fault]]
+name = "lef_m3_open"
+build = "python3 tests/faults/break_view.py lef_m3_open $build/handoff"
+command = "make -s check_lef_view BUILD_DIR=$build FINAL=$final"
+says = "check_lef: FAIL"
+needs = ["$build/handoff/cfr.lef", "$build/handoff/cfr.gds", "$build/$final.def"]
+release = true
+
+[[fault]]
+name = "gds_margin_wire"
+build = "python3 tests/faults/break_view.py gds_margin_wire $build/handoff"
+command = "make -s check_abutment_view BUILD_DIR=$build FINAL=$final"
+says = "check_abutment: FAIL"
+needs = ["$build/handoff/cfr.gds", "$build/$final.def"]
+release = true
+
+[[fault]]
+name = "liberty_slow_arcs"
+build = "python3 tests/faults/break_view.py liberty_slow_arcs $build/handoff"
+command = "make -s check_liberty_view BUILD_DIR=$build FINAL=$final"
+says = "check_liberty_flat: FAIL"
+needs = ["$build/handoff/cfr.v", "$build/handoff/cfr_ss.lib", "$build/handoff/cfr_ff.lib",
+         "$build/handoff/cfr_ss.spef", "$build/handoff/cfr_ff.spef"]
+release = true
