@@ -24,8 +24,10 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set cells_before {}
+set places_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -68,40 +70,189 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
-set changed_cells 0
+
+# The cells of the ECO: new, resized or moved
+set changed_insts {}
+set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-    incr changed_cells
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]
+      || [dict get $places_before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend changed_insts $inst
+    dict set changed_names $name 1
   }
 }
-puts "\[cfr\] ECO cells added or resized: $changed_cells"
+set changed_cells [llength $changed_insts]
+puts "\[cfr\] ECO cells added, resized or moved: $changed_cells"
 
-# Reroute the nets whose pins changed
-set rerouted 0
+# Nets to reroute
+# First the nets whose pins changed or sit on a cell of the ECO. The detailed router then also meets the wires
+# of untouched nets over and beside the new cells: in run 11 it left them in place, found 978 violations around
+# 31 new cells, and after 70 minutes stopped on a neighbour's pin that had lost its access points (DRT-1231).
+# So the wires of every net on a cell within ECO_REROUTE_HALO of a cell of the ECO, and of every net with a wire
+# or via below M4 within that halo, are taken up too; the global route's guides stay, and both kinds of net are
+# routed again from them.
+proc eco_net_routable {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+set reroute {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
     set moved 0
     foreach iterm [$net getITerms] {
-      if {[dict get $cells_before [[$iterm getInst] getName]] ne [[[$iterm getInst] getMaster] getName]} {
+      if {[dict exists $changed_names [[$iterm getInst] getName]]} {
         set moved 1
+        break
       }
     }
     if {!$moved} continue
   }
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[eco_net_routable $net]} {
+    dict set reroute $name $net
   }
-  incr rerouted
 }
-puts "\[cfr\] ECO nets rerouted: $rerouted"
+set reroute_changed [dict size $reroute]
+
+# Boxes around the cells of the ECO, hashed on a grid
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(ECO_REROUTE_HALO) * $dbu)}]
+set grid [expr {round(5.4 * $dbu)}]
+set boxes {}
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+    for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+      dict lappend boxes $gx,$gy [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+proc eco_hits {boxes grid x0 y0 x1 y1} {
+  for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+    for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+      if {![dict exists $boxes $gx,$gy]} continue
+      foreach box [dict get $boxes $gx,$gy] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Nets on the cells beside the ECO's
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![eco_hits $boxes $grid [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [eco_net_routable $net]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+set reroute_neighbours [expr {[dict size $reroute] - $reroute_changed}]
+
+# Nets with a wire or via below M4 beside the ECO's cells
+set low_layers {M1 M2 M3}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[dict exists $reroute [$net getName]] || ![eco_net_routable $net]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {$previous eq ""} {
+        set previous [list $x $y]
+      }
+      lassign $previous px py
+      if {$layer in $low_layers && [eco_hits $boxes $grid [expr {min($x, $px)}] [expr {min($y, $py)}] \
+          [expr {max($x, $px)}] [expr {max($y, $py)}]]} {
+        dict set reroute [$net getName] $net
+        break
+      }
+      set previous [list $x $y]
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+}
+set reroute_crossing [expr {[dict size $reroute] - $reroute_changed - $reroute_neighbours}]
+puts "\[cfr\] ECO nets rerouted: [dict size $reroute] ($reroute_changed with changed pins or cells,\
+  $reroute_neighbours on $neighbours cells within $::env(ECO_REROUTE_HALO) um, $reroute_crossing with wires below M4 there)"
+
+proc eco_destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+eco_destroy_wires [dict values $reroute]
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
-puts "\[cfr\] ECO detailed route violations: [drt::detailed_route_num_drvs]"
+
+# Route
+# A pin that the router finds without an access point stops it (DRT-1231). Its instance's nets, and those of the
+# cells beside it, are then taken up as well and the route is run again, at most ECO_ROUTE_ATTEMPTS times.
+if {[dict size $reroute] > 0} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 \
+      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)
+        || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+      error "ECO detailed route failed on attempt $attempt: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO detailed route: no instance $inst_name for DRT-1231"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    set nets {}
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {[$obox xMin] > $x1 || [$obox xMax] < $x0 || [$obox yMin] > $y1 || [$obox yMax] < $y0} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [eco_net_routable $net]} {
+          lappend nets $net
+        }
+      }
+    }
+    puts "\[cfr\] ECO route attempt $attempt stopped at $inst_name/$pin_name (DRT-1231); taking up\
+      [llength [lsort -unique $nets]] nets around it"
+    eco_destroy_wires [lsort -unique $nets]
+  }
+  puts "\[cfr\] ECO detailed route violations: [drt::detailed_route_num_drvs] after $attempt attempts"
+} else {
+  puts "\[cfr\] ECO: no cell changed, nothing to route"
+}
 
 # Fill and connect
 filler_placement $::env(FILL_CELLS)
