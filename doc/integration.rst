@@ -144,11 +144,12 @@ derate and their pins see no port net; leave that margin on the block's inputs.
 Hold margin inside the block
 ============================
 
-Inside the block, hold is repaired to 6 ps at SS and FF by the timing ECO, rather than to 0. Flat timing at a top has
-read hold on paths inside an ASAP7 block of this size 4 to 6 ps worse than the block timed alone. For this block the
-flat check measured the opposite: two instances behind one BUFx12 on each clock had a worst internal hold of +4.4 ps
-at FF against +2.8 ps alone (run 11, final stage, top clock nets without wire parasitics). The margin cost 19 hold
-buffers in run 11's ECO, against 247 for run 10's 10 ps.
+Inside the block, hold is repaired to 0 ps at SS and FF by the timing ECO. A margin would stand for the few ps by
+which flat timing at a top reads hold inside a block worse than the block timed alone; for this block the flat check
+measured the opposite: two instances behind one BUFx12 on each clock had a worst internal hold of +4.4 ps at FF
+against +2.8 ps alone (run 11, final stage, top clock nets without wire parasitics). Sign-off reads hold as the
+ECO's own timing does: +9.0 ps at FF in both for run 10. The repair with routed parasitics before detailed routing
+keeps 10 ps, since detailed routing took 7.2 ps of it in run 11 (+10.0 ps at global route, +2.8 ps after).
 
 Resets and programming
 ======================

@@ -39,10 +39,11 @@ export CONGESTION_ITERATIONS = 50
 export ROUTE_SETUP_MARGIN = 0
 export ROUTE_MAX_UTILIZATION = 80
 # Slew and capacitance margins in percent, and the hold margin in ps, of the repair with routed parasitics.
-# Run 11 repaired hold to 10 ps here and came out of detailed routing at +2.8 ps (FF), under the ECO's 6 ps.
+# Detailed routing takes some of the hold slack: run 11 repaired to 10 ps here and came out at +2.8 ps (FF).
+# 14 ps found 1,413 endpoints to repair on run 11's tree, against 246 at 10 ps.
 export ROUTE_SLEW_MARGIN = 20
 export ROUTE_CAP_MARGIN = 10
-export ROUTE_HOLD_MARGIN = 14
+export ROUTE_HOLD_MARGIN = 10
 GLOBAL_ROUTE_SETTINGS = ROUTE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS \
 	CONGESTION_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_MAX_UTILIZATION ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
 	ROUTE_HOLD_MARGIN REPAIR_TNS_PERCENT MAX_DISPLACEMENT DONT_USE
@@ -85,7 +86,10 @@ HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF HANDOFF_DATABASE H
 # The database that is signed off: the routed block after the timing ECO
 FINAL = 7_eco
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 6
+# Hold is repaired to 0 ps: flat timing of two instances read this block's internal hold 1.6 ps better than the
+# block alone (Integration notes, Hold margin), and run 10's sign-off read FF hold as the ECO's own timing did
+# (+9.0 ps both), so neither reason asks for a margin.
+export ECO_HOLD_MARGIN = 0
 # Wires within this distance (um) of an ECO cell are taken up and routed again; routing attempts on DRT-1231.
 export ECO_REROUTE_HALO = 1.08
 export ECO_ROUTE_ATTEMPTS = 3
