@@ -81,8 +81,10 @@ own_checks:
 	CHECK_BUILD_DIR=$(B) CHECK_ODB=$(B)/$(FINAL).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The own checks run even when the sign-off run fails, and the target then fails with it.
+# SIGNOFF_FLAGS adds options to the sign-off run: --release for the release bars, or --record.
+SIGNOFF_FLAGS ?=
 signoff: route eco handoff image_final
-	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL) --out $(SIGNOFF_DIR)/cfr -j $(THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL) --out $(SIGNOFF_DIR)/cfr -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MODEL) scripts/report_latency.py $(SIGNOFF_DIR)/cfr/report.json || status=1; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status
