@@ -54,7 +54,7 @@ measure are listed here.
 | Input duty of the workload | at least 925,000 ppm | 925,074 ppm | run 10, f13e677 | met |
 | Gate-level simulation | every run, random starts | 22 of 22 (synthesized and final netlists) | run 10, f13e677 | met |
 | Equivalence, RTL comparison, crossings, structure | pass | pass | run 10, f13e677 | met |
-| Cells | about 50,000; ceiling 100,000 | 59,956 synthesized (FINE_ALLOCATORS = 2) | run 09, 1d03ecd | 20% over the plan, within the ceiling |
+| Cells | about 56,000 (Specification, Design); ceiling 100,000 | 60,150 synthesized (FINE_ALLOCATORS = 2), 7.4% over 56,000; the interpolator and the fine detector hold 23,381 of them (14,719 + 8,662), against about 19,800 in the unit table, which predates the interpolator's pipelining (run 02) | run 12, b3006dc; units from run 11 | over the plan by 7.4%, within the ceiling |
 | Mutants | sign-off bars | 90% of 30, 100% of 20 | run 10, f13e677 | met |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | run 10, f13e677 | met |
 
