@@ -86,12 +86,12 @@ set changed_cells [llength $changed_insts]
 puts "\[cfr\] ECO cells added, resized or moved: $changed_cells"
 
 # Nets to reroute
-# First the nets whose pins changed or sit on a cell of the ECO. The detailed router then also meets the wires
-# of untouched nets over and beside the new cells: in run 11 it left them in place, found 978 violations around
-# 31 new cells, and after 70 minutes stopped on a neighbour's pin that had lost its access points (DRT-1231).
-# So the wires of every net on a cell within ECO_REROUTE_HALO of a cell of the ECO, and of every net with a wire
-# or via below M4 within that halo, are taken up too; the global route's guides stay, and both kinds of net are
-# routed again from them.
+# First the nets whose pins changed or sit on a cell of the ECO. The wires of every net on a cell within
+# ECO_REROUTE_HALO of a cell of the ECO, and of every net with a wire or via below M4 within that halo, are taken
+# up too, so that the router does not meet old wires over and beside the new cells; the global route's guides
+# stay, and all of them are routed again from those. On run 11's database this did not keep the incremental route
+# from stopping on DRT-1231 (see Route below): 3,291 markers after the first pass against 978 without the halo,
+# 826 against 730 after the second.
 proc eco_net_routable {net} {
   return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
 }
@@ -209,49 +209,45 @@ eco_destroy_wires [dict values $reroute]
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
 # Route
-# A pin that the router finds without an access point stops it (DRT-1231). Its instance's nets, and those of the
-# cells beside it, are then taken up as well and the route is run again, at most ECO_ROUTE_ATTEMPTS times.
-if {[dict size $reroute] > 0} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 \
-      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)
-        || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
-      error "ECO detailed route failed on attempt $attempt: $message"
+# ECO_ROUTE incremental keeps every other wire and routes the nets taken up above. The router then computes access
+# points only for the pins of unrouted nets (3,405 pins on run 11's database), and from its third pass it may take
+# up a routed net beside a marker whose pins have none: run 11's ECO (54 nets) and the same ECO with the 1.08 um
+# halo (1,965 nets) both stopped so, on a flop's D pin, 70 and 100 minutes in (DRT-1231). When that happens, and
+# with ECO_ROUTE full, every signal wire is taken up and the whole block is routed again from the global route's
+# guides, as the detailed routing stage does.
+proc eco_route {reports} {
+  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+}
+if {[dict size $reroute] == 0} {
+  puts "\[cfr\] ECO: no cell changed, nothing to route"
+} else {
+  set mode $::env(ECO_ROUTE)
+  if {$mode ni {incremental full}} {
+    error "ECO_ROUTE is $mode, not incremental or full"
+  }
+  if {$mode eq "incremental"} {
+    if {[catch {eco_route $reports} message]} {
+      if {![string match *DRT-1231* $message]} {
+        error "ECO detailed route failed: $message"
+      }
+      puts "\[cfr\] ECO incremental route stopped on a pin without access points (DRT-1231); routing the whole\
+        block again"
+      set mode full
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "ECO detailed route: no instance $inst_name for DRT-1231"
-    }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
-    set nets {}
-    foreach other [$block getInsts] {
-      set obox [$other getBBox]
-      if {[$obox xMin] > $x1 || [$obox xMax] < $x0 || [$obox yMin] > $y1 || [$obox yMax] < $y0} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [eco_net_routable $net]} {
-          lappend nets $net
-        }
+  }
+  if {$mode eq "full"} {
+    set taken 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {[eco_net_routable $net] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
       }
     }
-    puts "\[cfr\] ECO route attempt $attempt stopped at $inst_name/$pin_name (DRT-1231); taking up\
-      [llength [lsort -unique $nets]] nets around it"
-    eco_destroy_wires [lsort -unique $nets]
+    puts "\[cfr\] ECO full route: the wires of $taken nets taken up"
+    eco_route $reports
   }
-  puts "\[cfr\] ECO detailed route violations: [drt::detailed_route_num_drvs] after $attempt attempts"
-} else {
-  puts "\[cfr\] ECO: no cell changed, nothing to route"
+  puts "\[cfr\] ECO detailed route ($mode) violations: [drt::detailed_route_num_drvs]"
 }
 
 # Fill and connect

@@ -90,10 +90,11 @@ export ECO_SETUP_MARGIN = 0
 # block alone (Integration notes, Hold margin), and run 10's sign-off read FF hold as the ECO's own timing did
 # (+9.0 ps both), so neither reason asks for a margin.
 export ECO_HOLD_MARGIN = 0
-# Wires within this distance (um) of an ECO cell are taken up and routed again; routing attempts on DRT-1231.
+# Wires within this distance (um) of an ECO cell are taken up and routed again. ECO_ROUTE: incremental, which
+# falls back to full on DRT-1231, or full (flow/eco.tcl, Route).
 export ECO_REROUTE_HALO = 1.08
-export ECO_ROUTE_ATTEMPTS = 3
-ECO_SETTINGS = ROUTE_CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REROUTE_HALO ECO_ROUTE_ATTEMPTS REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
+export ECO_ROUTE = incremental
+ECO_SETTINGS = ROUTE_CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REROUTE_HALO ECO_ROUTE REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
 	DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS RCX_RULES
 
 .PHONY: route scan_stitch cts global_route detail_route fill final gds density picture image_final handoff views eco \
