@@ -7,10 +7,9 @@ takes its samples from the band combiner on its west side and passes them to the
 long north and south edges abut the neighbouring paths, so they carry no pins. The registers are reached from an
 AHB-Lite bridge across the die.
 
-Every figure below names the run that made it. Run 10 is the signed-off block of RTL 1d03ecd. Run 11 is RTL af80ea3,
-which fixes the register handshake across short resets, routed from a clean checkout to its final stage; its timing
-ECO did not finish, so it has no hand-off views or sign-off yet. Figures that depend on the SRAM timing rest on a
-typical-only SRAM model and are estimates.
+Every figure below names the run that made it. Run 12 is the block of RTL af80ea3, built from a clean checkout
+through the timing ECO and the hand-off views, whose views are committed in ``views/``. Earlier runs are named where
+a figure comes from them. Figures that depend on the SRAM timing rest on a typical-only SRAM model and are estimates.
 
 Views
 =====
@@ -50,9 +49,11 @@ driving cell on any input, so that no arc carries the driver's delay and the fas
      - the routed block with the kit's cell layouts; the SRAMs are outlines with pins, since the kit has no GDS
        for them
 
-The netlist, SPEF and GDS are not committed. No view of RTL af80ea3 has been committed yet. The checks of
-``make check_views`` (Liberty against flat timing, the LEF against the layout, abutment) fail on the views of run 11's
-final database; the faults are listed in the run's record and under Abutment below.
+The netlist, SPEF and GDS are not committed; ``make handoff`` builds them (run 12: netlist 9.3 MB, each SPEF 97 MB,
+GDS 97 MB), and the sign-off run of the same build judged the GDS (DRC deck, LVS trace) and the parasitics
+(timing, slew and capacitance). The views in ``views/`` are those of run 12. The checks of ``make check_views`` pass
+on them (run 12): the Liberty views agree with flat timing within 5 ps at SS and FF as written, the LEF agrees with
+the database and the GDS, and two instances abut as described under Abutment below.
 
 Pins and edges
 ==============
@@ -121,25 +122,27 @@ delay below, which is the delay from the pin to the clock pins of the registers 
      - TT
      - FF
    * - ``clk``
-     - 287 to 389 ps
-     - 210 to 289 ps
-     - 168 to 234 ps
+     - 290 to 396 ps
+     - 213 to 295 ps
+     - 169 to 242 ps
    * - ``hclk``
      - 70 to 85 ps
-     - 51 to 62 ps
-     - 40 to 50 ps
+     - 52 to 63 ps
+     - 41 to 50 ps
 
-The figures come from ``scripts/report_insertion.tcl`` on run 11's final database with its parasitics, one corner a
-session, and include the 5% early and late derates. The ECO that follows adds no cell on a clock net. The spread
+The figures come from ``scripts/report_insertion.tcl`` on run 12's ECO database with its parasitics, one corner a
+session, and include the 5% early and late derates. Sign-off's clock check gives the mean arrival at the port
+registers: 335, 247 and 198 ps on ``clk`` and 78, 57 and 45 ps on ``hclk`` at SS, TT and FF (run 12). The spread
 on ``clk`` also holds the SRAMs, which the tree clocks from buffers beside its leaves.
 
 Port timing
 ===========
 
-Run 10's sign-off met every port budget at SS, TT and FF in both modes. In flat timing of run 11's final database
-against the budgets, with the constraints' derates and drivers, a top that reads the Liberty views sees the input
-ports 25.5 ps optimistic in setup and 23.6 ps in hold at SS (5.7 ps in hold at FF), because the views carry no
-derate and their pins see no port net; leave that margin on the block's inputs.
+Run 12's sign-off met every port budget at SS, TT and FF in both modes. In flat timing of run 12's ECO database
+against the budgets, with the constraints' derates and drivers, a top that reads the Liberty views sees the stream
+inputs 25.0 ps optimistic in setup and 23.2 ps in hold at SS (4.9 ps in hold at FF), and the AHB inputs 12.4 ps and
+11.7 ps at SS, because the views carry no derate and their pins see no port net; leave that margin on the block's
+inputs. Without the derates and drivers, as the views are written, every group agrees within 2.5 ps.
 
 Hold margin inside the block
 ============================
@@ -147,9 +150,12 @@ Hold margin inside the block
 Inside the block, hold is repaired to 0 ps at SS and FF by the timing ECO. A margin would stand for the few ps by
 which flat timing at a top reads hold inside a block worse than the block timed alone; for this block the flat check
 measured the opposite: two instances behind one BUFx12 on each clock had a worst internal hold of +4.4 ps at FF
-against +2.8 ps alone (run 11, final stage, top clock nets without wire parasitics). Sign-off reads hold as the
-ECO's own timing does: +9.0 ps at FF in both for run 10. The repair with routed parasitics before detailed routing
-keeps 10 ps, since detailed routing took 7.2 ps of it in run 11 (+10.0 ps at global route, +2.8 ps after).
+against +2.8 ps alone (run 11, final stage), and +2.9 ps against +2.2 ps (run 12, ECO database), each with the top's
+clock nets without wire parasitics. Sign-off reads hold as the
+ECO's own timing does: +9.0 ps at FF in both for run 10, +2.2 ps in both for run 12. The repair with routed
+parasitics before detailed routing keeps 10 ps, since detailed routing takes some of it: 7.2 ps in run 11 (+10.0 ps
+at global route, +2.8 ps after) and 7.7 ps in run 12 (+9.9 ps, +2.2 ps). The block's worst internal hold at FF is
+therefore +2.2 ps (run 12), and the ECO added no hold buffer.
 
 Resets and programming
 ======================
@@ -187,7 +193,7 @@ swapped for scan flops. In shift both clocks run at 100 MHz and ``scan_en`` is 1
 be tied to 0. ASAP7's scan flop has only an inverted output, so each flop inverts the data it shifts, and a chain of
 odd length delivers its input inverted. The chains hold 6,946 flops in all.
 
-.. list-table:: Scan chains (run 11)
+.. list-table:: Scan chains (run 12)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -229,7 +235,7 @@ odd length delivers its input inverted. The chains hold 6,946 flops in all.
      - same polarity
 
 ``scan_en`` is timed in shift mode at every scan flop and clock gate against that register's own clock, with the
-tester's arrival 2 ns after each clock edge. The scan shift simulation of run 11 shifted a pattern through every chain
+tester's arrival 2 ns after each clock edge. The scan shift simulation of run 12 shifted a pattern through every chain
 of the sign-off netlist.
 
 Latency
@@ -251,8 +257,9 @@ The block's power pins are the VDD and VSS straps on M7, which run north to sout
 grid lands on them from above. Inside the block, M5 and M6 straps and the M1 and M2 rails carry the supply to the
 cells, and a macro grid joins the SRAMs' M4 power pins to M5.
 
-Run 10 drew 46.4 mW on the testbench's workload at TT, 32.5 mW of it in the SRAMs and 0.94 mW of leakage, all on the
-one VDD rail. Its static IR drop was 1.31% (9.2 mV) of the supply. The analysis takes the SRAMs at 8.8 mW in all
+Run 12 drew 46.25 mW on the testbench's workload at TT, 32.46 mW of it in the SRAMs and 0.92 mW of leakage, all on
+the one VDD rail; the clock tree took 5.62 mW. Its static IR drop was 1.32% (9.21 mV) of the supply, worst at the fine
+delay line's SRAM. The analysis takes the SRAMs at 8.8 mW in all
 (1.2 mW for each 256x32 macro and 2.0 mW for each two-port macro) and the logic at the activity of the workload.
 
 Static IR drop inside the block is held to 3% of the supply on each rail, measured from the M7 pins. The drop of the
@@ -264,10 +271,9 @@ Abutment
 The long edges carry no pins. The M1 and M2 rails run east to west along every row and end at the core, 1.08 um
 inside the die. The M7 supply pins run north to south from 1.071 um to 69.129 um at a 10.8 um pitch, 26 for each of
 VDD and VSS, so the same pattern repeats in every instance of the row, and no supply shape reaches the long edges.
-In the GDS of run 11's final database no shape lies outside the die, and two instances placed as in the row
-(translated, or mirrored about the long edge) meet in no shape: the nearest approach was 0.234 um on M5 with the
-mirrored copy. Signal wires on M2 to M7 do run inside the 1.08 um margins of both long edges (78 nets at the south
-edge, down to 0.117 um from it, and 22 at the north), so keep top-level routing out of 1.08 um on each side of the
-seams until the flow keeps the block's wires out of the margins. The LEF's obstructions do not yet describe this
-exactly, since they cover each layer with one rectangle that leaves strips of 0.117 um (south) and 0.841 um
-(north) open.
+Global routing puts an obstruction on M2 to M7 over the 1.08 um margin of each long edge, so that no signal wire
+of the block lies there. In the GDS of run 12's ECO database no shape lies outside the die, the margins hold supply
+shapes only (the rails' ends and vias, the M3 to M5 strap ends and the M7 pins), and two instances placed as in the
+row (translated, or mirrored about either long edge) meet in no shape: the nearest approach across the seam is
+2.114 um, on M5. The LEF's obstructions cover the whole die on M1 to M7 and leave open only the signal pins on M4
+and the supply pins on M7, so a top router treats the block as full on every layer that it uses.

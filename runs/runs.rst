@@ -131,5 +131,17 @@ after the last stage reached, macros excluded.
      - not counted
      - not counted
      - 11-handshake-fix-clean-checkout.rst
+   * - 12
+     - af80ea3
+     - clean checkout to the ECO database, views and the whole sign-off run (rebuilt and record failed as expected:
+       no committed views yet, figures moved from run 10)
+     - +14.0 (sign-off, func SS)
+     - 0
+     - +2.2 (sign-off, FF), both modes
+     - 0
+     - 0 router, 0 deck
+     - 69,248 placed with fill
+     - 9,606
+     - 12-clean-checkout-signoff.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.
