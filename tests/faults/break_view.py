@@ -11,6 +11,22 @@ import re
 import sys
 
 
+# Write a broken file beside the original and move it into place, so that a hard link to the original in another
+# folder keeps the original content.
+def replace(path, write):
+    stem, extension = os.path.splitext(path)
+    temporary = stem + ".broken" + extension
+    write(temporary)
+    os.replace(temporary, path)
+
+
+def replace_text(path, text):
+    def write(temporary):
+        with open(temporary, "w") as stream:
+            stream.write(text)
+    replace(path, write)
+
+
 def lef_m3_open(handoff):
     path = os.path.join(handoff, "cfr.lef")
     text = open(path).read()
@@ -18,7 +34,7 @@ def lef_m3_open(handoff):
     broken = re.sub(r"    LAYER M3 ;\n(     RECT[^\n]*\n)+", "", text[obs:], count=1)
     if broken == text[obs:]:
         sys.exit("break_view: no M3 obstruction in cfr.lef")
-    open(path, "w").write(text[:obs] + broken)
+    replace_text(path, text[:obs] + broken)
 
 
 def gds_margin_wire(handoff):
@@ -34,7 +50,7 @@ def gds_margin_wire(handoff):
     layer = layout.layer(int(match.group(1)), int(match.group(2)))
     unit = round(1 / layout.dbu)
     top.shapes(layer).insert(db.Box(20 * unit, unit // 2, 60 * unit, unit // 2 + unit * 18 // 1000))
-    layout.write(path)
+    replace(path, layout.write)
 
 
 def liberty_slow_arcs(handoff):
@@ -49,7 +65,7 @@ def liberty_slow_arcs(handoff):
                             slower, text)
     if count == 0:
         sys.exit("break_view: no delay arc in cfr_ss.lib")
-    open(path, "w").write(broken)
+    replace_text(path, broken)
     print(f"break_view: {count} delay tables of cfr_ss.lib made 10% slower")
 
 
