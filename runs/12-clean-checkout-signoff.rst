@@ -197,3 +197,11 @@ parasitics), rising edge, min to max over the clock pins:
 
    clk    SS 290.3 to 395.7 ps    TT 212.5 to 294.7 ps    FF 168.5 to 242.3 ps
    hclk   SS  70.4 to  85.3 ps    TT  51.7 to  62.8 ps    FF  40.9 to  49.8 ps
+
+After the run
+-------------
+
+``make views`` copied the views into ``views/`` (commit 854312a). A whole sign-off run with ``--record`` on the same
+build, from a clean clone of 854312a, then ended ``SIGNOFF PASS cfr: 30 passed; not applicable: frozen, antenna,
+levels, record`` (lock and rebuilt passed) and wrote the 17 figures above into ``runs/signoff.csv`` (93ed781). Run 13
+is the release sign-off of this build.

@@ -143,5 +143,16 @@ after the last stage reached, macros excluded.
      - 69,248 placed with fill
      - 9,606
      - 12-clean-checkout-signoff.rst
+   * - 13
+     - af80ea3
+     - release sign-off of run 12's build (make signoff with --release): SIGNOFF PASS, release 1.0 at 93ed781
+     - +14.0 (sign-off, func SS)
+     - 0
+     - +2.2 (sign-off, FF), both modes
+     - 0
+     - 0 router, 0 deck
+     - 69,248 placed with fill
+     - 9,606
+     - 13-release-1.0.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.

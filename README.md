@@ -14,16 +14,16 @@ six SRAMs labelled on the south edge, the pins on the west and east edges, and t
 `runs/pictures/` also holds run 12's routed layout (M2 to M7 of the GDS) and wire density map, and the pictures of
 earlier runs.
 
-Run 12 took RTL af80ea3 from a clean checkout through every stage, the ECO and the hand-off views, and its whole
-sign-off run passed every check but two that could not pass on a first run: the committed views that the rebuilt
-check compares did not exist yet, and four figures moved from run 10's record (`runs/12-clean-checkout-signoff.rst`).
-The views are now committed in `views/`. Release 1.0 has not been made.
+The block is **signed off at release 1.0** (commit 93ed781, RTL af80ea3). Run 12 built it from a clean checkout
+into an empty folder through every stage, the ECO and the hand-off views; run 13, `make signoff` with the release
+bars on that build, ends SIGNOFF PASS with the committed views rebuilt, the faults of the project's own checks and
+the record check applied, and the project's own checks pass (`runs/13-release-1.0.rst`).
 
 ## Targets and results
 
-Figures come from the run and commit named in each row; `runs/runs.rst` has the records, and `runs/signoff.csv`
-the figures of the last whole sign-off run. Open items stand in `signoff/pending`; targets that `signoff` does not
-measure are listed here.
+Figures come from the run and commit named in each row; `runs/runs.rst` has the records. `runs/signoff.csv` holds
+the figures of a whole sign-off run of run 12's build, which run 13 repeated within the record check's 2%. Open items
+stand in `signoff/pending`; targets that `signoff` does not measure are listed here.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -74,9 +74,12 @@ and prints both. The netlist of af80ea3 (60,150 cells, 7,926.0 um² of cells) fi
 
 Found by the runs or by reading them, and not changed:
 
+* No single `make signoff` has yet gone from an empty folder to SIGNOFF PASS. Run 12's did everything from the empty
+  folder and failed only on the views that were not yet committed and on the figures recorded by run 10; the
+  release PASS is a second `make signoff` (run 13) on the same build after both were committed.
 * The SRAM Liberty views are typical only, so every path through an SRAM is an estimate at SS and FF; the read
   paths keep over 500 ps of slack for that reason (DR-11).
-* The sign-off DRC deck ran on 47 of the die's 232 windows in runs 08 to 10, as the check samples them.
+* The sign-off DRC deck ran on 47 of the die's 232 windows in runs 08 to 13, as the check samples them.
 * The testbench starts every register at 0. `scripts/check_random_start.sh` (in CI) runs three bench runs on the
   RTL from two random starts and from all ones; the all-ones start alone does not catch DR-18's fault.
 * The floorplan check's failing test breaks the settings on a placed database, where the chains are not yet
@@ -92,8 +95,24 @@ Found by the runs or by reading them, and not changed:
 * The check of the Liberty views against flat timing leaves the top's clock nets without wire parasitics, and its
   port figures hold for the constraints' drivers and derates only.
 * Hold inside the block is repaired to 0 ps, since the flat check measured hold inside two instances 1.6 ps better
-  than the block alone (run 11). The block's worst internal hold at FF is +2.2 ps (run 12); a top whose flat timing
-  reads it worse than that would find misses inside the block.
+  than the block alone in run 11 and 0.7 ps better in run 12. The block's worst internal hold at FF is +2.2 ps (run
+  12); a top whose flat timing reads it worse than that would find misses inside the block.
+
+## Release 1.0
+
+Release 1.0 is commit 93ed781, RTL af80ea3, signed off by run 13: `make signoff SIGNOFF_FLAGS=--release` on the
+build of run 12, with the release bars, the rebuilt views, the faults of the project's own checks and the record
+check applied (`runs/13-release-1.0.rst`). Run 12 built that database from a clean checkout into an empty folder;
+the commits between its flow and the release change no input of any stage, so the release run reran none.
+
+Hand-off views of run 12, in `views/`: the LEF abstract `cfr.lef`, the Liberty views `cfr_ss.lib`, `cfr_tt.lib` and
+`cfr_ff.lib`, the constraints `cfr_func.sdc` and `cfr_shift.sdc`, and the measured latency `latency.txt` (206 valid
+samples). `make handoff` builds the sign-off netlist (`build/cfr/handoff/cfr.v`, 9.3 MB), the SPEF of each corner
+(97 MB each) and the GDS (97 MB), which are not committed; the sign-off run of the same build judged that GDS (DRC
+deck, LVS trace) and those parasitics (timing, slew, capacitance). The integration notes give the top what it needs.
+
+Open at the release: nothing in `signoff/pending`. The known weaknesses above stand, among them the ECO's routing
+fallback that has not run to the end, and the SRAM timing, which rests on typical-only views.
 
 ## Documents
 
