@@ -26,6 +26,41 @@ proc add_header {body file comment} {
   file delete $body
 }
 
+# write_sdc stamps the date under its banner and writes the derates of library cells in the order of a hash table,
+# which changed between two sessions on the same database (runs 12 and 14). The view drops the date and sorts each
+# run of such derates, so that a rebuilt view equals the committed one. Derates on different cells are independent,
+# so their order does not change the constraints.
+proc normalize_sdc {file} {
+  set in [open $file]
+  set lines [split [string trimright [read $in] "\n"] "\n"]
+  close $in
+  set kept {}
+  set derates {}
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^# (Mon|Tue|Wed|Thu|Fri|Sat|Sun) [A-Z][a-z][a-z] +[0-9]+ [0-9:]+ [0-9]+$} $line]} {
+      incr dropped
+      continue
+    }
+    if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
+      lappend derates $line
+      continue
+    }
+    if {[llength $derates]} {
+      lappend kept {*}[lsort $derates]
+      set derates {}
+    }
+    lappend kept $line
+  }
+  lappend kept {*}[lsort $derates]
+  if {$dropped != 1} {
+    error "normalize_sdc: expected one date line under write_sdc's banner in $file, found $dropped"
+  }
+  set out [open $file w]
+  puts $out [join $kept "\n"]
+  close $out
+}
+
 # Abstract
 # The writer's obstructions are replaced by flow/abstract_obs.py, which the make rule runs next.
 if {$mode eq "func"} {
@@ -38,4 +73,5 @@ if {$mode eq "func"} {
 write_sdc $handoff/$::env(DESIGN)_$mode.sdc.body
 add_header $handoff/$::env(DESIGN)_$mode.sdc.body $handoff/$::env(DESIGN)_$mode.sdc \
   "# $::env(DESIGN) constraints of mode $mode, written by flow/handoff_abstract.tcl (make handoff)"
+normalize_sdc $handoff/$::env(DESIGN)_$mode.sdc
 puts "\[cfr\] hand-off constraints of mode $mode written from $source"
