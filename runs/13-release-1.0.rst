@@ -2,8 +2,13 @@
 Run 13: the release sign-off of run 12
 ======================================
 
-Release 1.0 is commit 93ed781 (RTL af80ea3). This run is ``make signoff`` with the release bars, in a clean clone of
-that commit whose build folder is run 12's:
+Later note: release 1.0 moved to commit f836d1c, which runs 14 and 15 signed off from a clean checkout
+(``14-release-clean-checkout.rst``). Run 14 found that the committed SDC views could not be rebuilt equal, since
+``write_sdc`` writes the date and orders some derates by a hash table; this run compared run 12's views with
+themselves and could not show it.
+
+This run signed off commit 93ed781 (RTL af80ea3) as release 1.0. It is ``make signoff`` with the release bars, in
+a clean clone of that commit whose build folder is run 12's:
 
 .. code-block:: text
 

@@ -154,5 +154,28 @@ after the last stage reached, macros excluded.
      - 69,248 placed with fill
      - 9,606
      - 13-release-1.0.rst
+   * - 14
+     - af80ea3
+     - one make signoff with --release from a clean checkout of 956bc68 into an empty folder: run 12's database
+       byte for byte; sign-off stopped after rebuilt failed on the two SDC views (date line, derate order)
+     - +14.0 (final stage, SS)
+     - 0
+     - +2.2 (final stage, FF)
+     - 0
+     - 0 router
+     - 69,248 placed with fill
+     - 9,606
+     - 14-release-clean-checkout.rst
+   * - 15
+     - af80ea3
+     - release sign-off of run 14's build at f836d1c (make signoff with --release): SIGNOFF PASS with rebuilt 6/6, faults 8/8 and record 19/19; own checks pass; release 1.0 at f836d1c
+     - +14.0 (sign-off, func SS)
+     - 0
+     - +2.2 (sign-off, FF), both modes
+     - 0
+     - 0 router, 0 deck
+     - 69,248 placed with fill
+     - 9,606
+     - 14-release-clean-checkout.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.
