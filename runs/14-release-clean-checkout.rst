@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Runs 14 and 15: release 1.0 from a clean checkout into an empty folder
-=====================================================================
+======================================================================
 
 Run 14 is one ``make signoff`` with the release bars, from a clean clone of commit 956bc68 (RTL af80ea3) into an
 empty build folder, with no step by hand:
