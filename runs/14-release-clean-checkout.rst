@@ -50,7 +50,7 @@ run 14's detailed routing needed: the ECO's full reroute of run 12's database wi
 hold buffers, took up the wires of 67,363 nets, and was stopped by the cap in the router's first pass at 20.5 GB. The
 ECO's full-reroute path has therefore still not run to the end.
 
-The sign-off run began with these results and was then stopped by hand, at 01:04:
+The sign-off run began with these results and was then stopped, at 01:04:
 
 .. code-block:: text
 
