@@ -10,7 +10,8 @@ AHB-Lite bridge across the die.
 Every figure below names the run that made it. Run 12 is the block of RTL af80ea3, built from a clean checkout
 through the timing ECO and the hand-off views. Run 14 built it again from a clean checkout into an empty folder, and
 its final and ECO databases, netlists and pictures equal run 12's byte for byte, so run 12's figures are also run
-14's. The views committed in ``views/`` are run 14's, and run 15 is the release sign-off of run 14's build. Earlier
+14's. The views committed in ``views/`` are run 14's. Run 16, one ``make signoff`` from a clean checkout into an empty
+folder on another host, built the same pictures and text views byte for byte and is the release sign-off. Earlier
 runs are named where a figure comes from them. Figures that depend on the SRAM timing rest on a typical-only SRAM model and are estimates.
 
 Views
@@ -55,7 +56,7 @@ The netlist, SPEF and GDS are not committed; ``make handoff`` builds them (run 1
 GDS 97 MB), and the sign-off run of the same build judged the GDS (DRC deck, LVS trace) and the parasitics
 (timing, slew and capacitance). The views in ``views/`` are those of run 14, which differ from run 12's only in
 the header line and, in the SDC views, in write_sdc's date line, now dropped, and the order of the derates on the
-SRAMs' library cells, now sorted. The checks of ``make check_views`` pass on them (run 15): the Liberty views agree
+SRAMs' library cells, now sorted. The checks of ``make check_views`` pass on them (runs 15 and 16): the Liberty views agree
 with flat timing within 5 ps at SS and FF as written, the LEF agrees with the database and the GDS, and two
 instances abut as described under Abutment below.
 

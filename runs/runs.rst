@@ -168,7 +168,7 @@ after the last stage reached, macros excluded.
      - 14-release-clean-checkout.rst
    * - 15
      - af80ea3
-     - release sign-off of run 14's build at f836d1c (make signoff with --release): SIGNOFF PASS with rebuilt 6/6, faults 8/8 and record 19/19; own checks pass; release 1.0 at f836d1c
+     - release sign-off of run 14's build at f836d1c (make signoff with --release): SIGNOFF PASS with rebuilt 6/6, faults 8/8 and record 19/19; own checks pass; release 1.0 at f836d1c, moved to a7266d3 by run 16
      - +14.0 (sign-off, func SS)
      - 0
      - +2.2 (sign-off, FF), both modes
@@ -177,5 +177,18 @@ after the last stage reached, macros excluded.
      - 69,248 placed with fill
      - 9,606
      - 14-release-clean-checkout.rst
+   * - 16
+     - af80ea3
+     - one make signoff with --release from a clean checkout of a7266d3 into an empty folder: every stage, the ECO,
+       the views, SIGNOFF PASS with rebuilt 6/6, faults 8/8 and record 19/19, own checks pass; run 12's database
+       and views byte for byte; release 1.0 at a7266d3
+     - +14.0 (sign-off, func SS)
+     - 0
+     - +2.2 (sign-off, FF), both modes
+     - 0
+     - 0 router, 0 deck
+     - 69,248 placed with fill
+     - 9,606
+     - 16-release-one-make-signoff.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.

@@ -9,57 +9,56 @@ for 1.0625 GHz (941 ps) at the SS corner, with two fine allocators and six SRAMs
 
 <img src="runs/pictures/12-bands-af80ea3.png" alt="Signed-off cfr block: cells by unit band, SRAMs, pins and straps" width="600">
 
-The signed-off database of runs 12 and 14 (RTL af80ea3; run 14 rebuilt run 12's database and this picture byte for
-byte): standard cells coloured by the unit band that placed them, the six SRAMs labelled on the south edge, the pins
+The signed-off database of runs 12, 14 and 16 (RTL af80ea3; runs 14 and 16 rebuilt run 12's database and this
+picture byte for byte): standard cells coloured by the unit band that placed them, the six SRAMs labelled on the south edge, the pins
 on the west and east edges, and the M7 supply straps faint. `runs/pictures/` also holds run 12's routed layout (M2
 to M7 of the GDS) and wire density map, and the pictures of earlier runs.
 
-The block is **signed off at release 1.0** (commit f836d1c, RTL af80ea3). Run 14, one `make signoff` with the
-release bars from a clean checkout into an empty folder, built every stage, the ECO and the hand-off views, equal to
-run 12's, and its sign-off run failed only where the two committed SDC views differed from the rebuilt ones in
-`write_sdc`'s date and the order of six derates. With that fixed, run 15, `make signoff` with the release bars in a
-clean checkout of f836d1c on run 14's build, ends SIGNOFF PASS with the committed views rebuilt, the faults of the
-project's own checks and the record check applied, and the project's own checks pass
-(`runs/14-release-clean-checkout.rst`).
+The block is **signed off at release 1.0** (commit a7266d3, RTL af80ea3). Run 16, one `make signoff` with the
+release bars from a clean checkout of a7266d3 into an empty folder, built every stage, the ECO and the hand-off
+views, and ended SIGNOFF PASS with the committed views rebuilt, the faults of the project's own checks and the
+record check applied; the project's own checks passed and the make ended with status 0
+(`runs/16-release-one-make-signoff.rst`). Its database, pictures and views equal run 12's and run 14's byte for
+byte.
 
 ## Targets and results
 
-Figures come from the run and commit named in each row; `runs/runs.rst` has the records. Run 14 is the flow from
-a clean checkout of 956bc68, whose stages read the same inputs as at f836d1c, and run 15 is the sign-off run and the
-own checks of that build at f836d1c. `runs/signoff.csv` holds the figures of a whole sign-off run of run 12's build,
-which runs 13 and 15 repeated within the record check's 2%. Open items
+Figures come from the run and commit named in each row; `runs/runs.rst` has the records. Run 16 is one `make
+signoff` from a clean checkout of a7266d3 into an empty folder: the flow, the sign-off run and the own checks.
+`runs/signoff.csv` holds the figures of a whole sign-off run of run 12's build, which runs 13, 15 and 16 repeated
+within the record check's 2% (run 16 to the digits recorded there). Open items
 stand in `signoff/pending`; targets that `signoff` does not measure are listed here.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS | 941 ps | +14.0 ps (func SS), +263.1 ps (TT), +368.9 ps (FF) | runs 14 and 15, f836d1c | met |
-| Scan shift, setup | 10 ns on both clocks | +5,406.3 ps (shift SS) | runs 14 and 15, f836d1c | met |
-| Hold, func | 0 ps or more at SS, TT and FF | +14.9 ps / +7.7 ps / +2.2 ps | runs 14 and 15, f836d1c | met |
-| Hold, shift | 0 ps or more at SS, TT and FF | +14.9 ps / +7.7 ps / +2.2 ps | runs 14 and 15, f836d1c | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over (worst slew 278.1 ps of 320 at SS); a buffer at every switching port | runs 14 and 15, f836d1c | met |
-| Global route | no overflow | 0 | runs 14 and 15, f836d1c | met |
-| Routing, DRC, LVS | clean | 0 router markers, 0 deck violations (258 rules on 47 of 232 windows), LVS traced clean (the kit has no LVS deck) | runs 14 and 15, f836d1c | met |
-| Static IR drop | at most 3% per rail | 1.32% (9.21 mV) | runs 14 and 15, f836d1c | met |
-| Power on the workload | reported | 46.25 mW at TT, of it 32.46 mW in the SRAMs; leakage 0.92 mW | runs 14 and 15, f836d1c | reported |
-| SRAM read paths at SS (DR-11) | at least 90 ps of slack | +505.7 ps or more (final stage report; the ECO changed nothing) | runs 14 and 15, f836d1c | met |
-| Hold at the SRAM inputs (DR-14) | met at FF | +10.8 ps or more, worst of SS and FF (final stage report); sign-off hold met at FF | runs 14 and 15, f836d1c | met |
-| Clock tree | sign-off clock checks | clk latency 335 ps, skew 55 ps, slew 32.2 ps, port skew 27 ps in func and 31 ps in shift (SS) | runs 14 and 15, f836d1c | met |
-| Outline | 4:1, long side east-west | die 280.80 x 70.20 um (locked goals: within their band) | runs 14 and 15, f836d1c | met, frozen |
-| Starting utilization of the core | 52% | 51.9% | runs 14 and 15, f836d1c | met |
-| Placed utilization of the core | at most 75% (flow ceiling) | 61.2% (sign-off placement check of the ECO database) | runs 14 and 15, f836d1c | met |
-| Pins | west and east edges only | 177 pins, 0 off their edge or layer; no signal shape within the 1.08 um margins of the long edges | runs 14 and 15, f836d1c | met |
-| Signal layers | M1 to M7 | routed on M2 to M7; sign-off routing passes with M7 as top layer | runs 14 and 15, f836d1c | met |
-| SLVT share | at most 28% of cells | 1.3% (833 of 62,329) after placement repair | runs 14 and 15, f836d1c | met |
-| Datapath register fanout after placement | at most 24 sinks | 24 (404 registers cloned into 621 copies) | runs 14 and 15, f836d1c | met |
-| Scan | eight chains, seven on clk, one on hclk | 6,946 flops: 976 or 977 on each clk chain, 110 on hclk; shift simulation of the final netlist passes | runs 14 and 15, f836d1c | met |
-| Latency | at most 208 valid samples, constant | 206 in every bench run, spread 0 (`scripts/report_latency.py`, `views/latency.txt`) | runs 14 and 15, f836d1c | met |
-| Throughput | 1,000,000 ppm | 1,000,000 ppm | runs 14 and 15, f836d1c | met |
-| Input duty of the workload | at least 925,000 ppm | 925,074 ppm | runs 14 and 15, f836d1c | met |
-| Gate-level simulation | every run, random starts | 24 of 24 (synthesized and final netlists, three random starts and all ones) | runs 14 and 15, f836d1c | met |
-| Equivalence, RTL comparison, crossings, structure | pass | pass (86 crossings) | runs 14 and 15, f836d1c | met |
-| Cells | about 56,000 (Specification, Design); ceiling 100,000 | 60,150 synthesized (FINE_ALLOCATORS = 2), 7.4% over 56,000; the interpolator and the fine detector hold 23,381 of them (14,719 + 8,662), against about 19,800 in the unit table, which predates the interpolator's pipelining (run 02) | runs 14 and 15, f836d1c; units from run 11 | over the plan by 7.4%, within the ceiling |
-| Mutants | sign-off bars | 90% of 30, 100% of 20 | runs 14 and 15, f836d1c | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | runs 14 and 15, f836d1c | met |
+| Core clock, setup at SS | 941 ps | +14.0 ps (func SS), +263.1 ps (TT), +368.9 ps (FF) | run 16, a7266d3 | met |
+| Scan shift, setup | 10 ns on both clocks | +5,406.3 ps (shift SS) | run 16, a7266d3 | met |
+| Hold, func | 0 ps or more at SS, TT and FF | +14.9 ps / +7.7 ps / +2.2 ps | run 16, a7266d3 | met |
+| Hold, shift | 0 ps or more at SS, TT and FF | +14.9 ps / +7.7 ps / +2.2 ps | run 16, a7266d3 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over (worst slew 278.1 ps of 320 at SS); a buffer at every switching port | run 16, a7266d3 | met |
+| Global route | no overflow | 0 | run 16, a7266d3 | met |
+| Routing, DRC, LVS | clean | 0 router markers, 0 deck violations (258 rules on 47 of 232 windows), LVS traced clean (the kit has no LVS deck) | run 16, a7266d3 | met |
+| Static IR drop | at most 3% per rail | 1.32% (9.21 mV) | run 16, a7266d3 | met |
+| Power on the workload | reported | 46.25 mW at TT, of it 32.46 mW in the SRAMs; leakage 0.92 mW | run 16, a7266d3 | reported |
+| SRAM read paths at SS (DR-11) | at least 90 ps of slack | +505.7 ps or more (final stage report; the ECO changed nothing) | run 16, a7266d3 | met |
+| Hold at the SRAM inputs (DR-14) | met at FF | +10.8 ps or more, worst of SS and FF (final stage report); sign-off hold met at FF | run 16, a7266d3 | met |
+| Clock tree | sign-off clock checks | clk latency 335 ps, skew 55 ps, slew 32.2 ps, port skew 27 ps in func and 31 ps in shift (SS) | run 16, a7266d3 | met |
+| Outline | 4:1, long side east-west | die 280.80 x 70.20 um (locked goals: within their band) | run 16, a7266d3 | met, frozen |
+| Starting utilization of the core | 52% | 51.9% | run 16, a7266d3 | met |
+| Placed utilization of the core | at most 75% (flow ceiling) | 61.2% (sign-off placement check of the ECO database) | run 16, a7266d3 | met |
+| Pins | west and east edges only | 177 pins, 0 off their edge or layer; no signal shape within the 1.08 um margins of the long edges | run 16, a7266d3 | met |
+| Signal layers | M1 to M7 | routed on M2 to M7; sign-off routing passes with M7 as top layer | run 16, a7266d3 | met |
+| SLVT share | at most 28% of cells | 1.3% (833 of 62,329) after placement repair | run 16, a7266d3 | met |
+| Datapath register fanout after placement | at most 24 sinks | 24 (404 registers cloned into 621 copies) | run 16, a7266d3 | met |
+| Scan | eight chains, seven on clk, one on hclk | 6,946 flops: 976 or 977 on each clk chain, 110 on hclk; shift simulation of the final netlist passes | run 16, a7266d3 | met |
+| Latency | at most 208 valid samples, constant | 206 in every bench run, spread 0 (`scripts/report_latency.py`, `views/latency.txt`) | run 16, a7266d3 | met |
+| Throughput | 1,000,000 ppm | 1,000,000 ppm | run 16, a7266d3 | met |
+| Input duty of the workload | at least 925,000 ppm | 925,074 ppm | run 16, a7266d3 | met |
+| Gate-level simulation | every run, random starts | 24 of 24 (synthesized and final netlists, three random starts and all ones) | run 16, a7266d3 | met |
+| Equivalence, RTL comparison, crossings, structure | pass | pass (86 crossings) | run 16, a7266d3 | met |
+| Cells | about 56,000 (Specification, Design); ceiling 100,000 | 60,150 synthesized (FINE_ALLOCATORS = 2), 7.4% over 56,000; the interpolator and the fine detector hold 23,381 of them (14,719 + 8,662), against about 19,800 in the unit table, which predates the interpolator's pipelining (run 02) | run 16, a7266d3; units from run 11 | over the plan by 7.4%, within the ceiling |
+| Mutants | sign-off bars | 90% of 30, 100% of 20 | run 16, a7266d3 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | run 16, a7266d3 | met |
 
 The block has one level, so flat timing across a hierarchy does not apply to it.
 
@@ -79,13 +78,13 @@ and prints both. The netlist of af80ea3 (60,150 cells, 7,926.0 um² of cells) fi
 
 Found by the runs or by reading them, and not changed:
 
-* No single `make signoff` has yet gone from an empty folder to SIGNOFF PASS. Run 14's rebuilt run 12's database
-  exactly and failed only on the two SDC views, whose text changed from session to session (fixed in e6fa749); the
-  release PASS is a second `make signoff` (run 15) on the same build, after `make handoff views` had written the
-  views again from it. Only the hand-off stages ran between the two.
+* No CI test covers the content records that decide whether a stage reruns (tests of the build scripts are out of
+  the project's scope). The runs show both sides: run 15, a fresh clone whose files all had new dates, reran no
+  stage on run 14's build, and after commit e6fa749 changed the hand-off script and the run named in the views'
+  headers, only the hand-off stages ran again on that build.
 * The SRAM Liberty views are typical only, so every path through an SRAM is an estimate at SS and FF; the read
   paths keep over 500 ps of slack for that reason (DR-11).
-* The sign-off DRC deck ran on 47 of the die's 232 windows in runs 08 to 15, as the check samples them.
+* The sign-off DRC deck ran on 47 of the die's 232 windows in runs 08 to 16, as the check samples them.
 * The testbench starts every register at 0. `scripts/check_random_start.sh` (in CI) runs three bench runs on the
   RTL from two random starts and from all ones; the all-ones start alone does not catch DR-18's fault.
 * The floorplan check's failing test breaks the settings on a placed database, where the chains are not yet
@@ -97,7 +96,7 @@ Found by the runs or by reading them, and not changed:
 * The ECO's incremental detailed routing stopped on a pin without access points (DRT-1231) in its third pass on run
   11's database, with and without taking up the wires around the new cells. The ECO now routes the whole block
   again from the guides when that happens (`ECO_ROUTE`); that path was seen to start on run 11's database but has not
-  run to the end, and the ECOs of runs 12 and 14 had nothing to change, so no ECO routing has completed since run
+  run to the end, and the ECOs of runs 12, 14 and 16 had nothing to change, so no ECO routing has completed since run
   10. A full reroute of run 12's database with a 6 ps hold margin (23 hold buffers) was started beside run 14 and
   stopped by its 21 GB memory cap in the router's first pass, to keep memory for run 14.
 * The check of the Liberty views against flat timing leaves the top's clock nets without wire parasitics, and its
@@ -108,21 +107,24 @@ Found by the runs or by reading them, and not changed:
 
 ## Release 1.0
 
-Release 1.0 is commit f836d1c, RTL af80ea3, signed off by run 15: `make signoff SIGNOFF_FLAGS=--release` in a
-clean checkout of f836d1c on the build of run 14, with the release bars, the rebuilt views, the faults of the
-project's own checks and the record check applied (`runs/14-release-clean-checkout.rst`). Run 14 built that
-database from a clean checkout into an empty folder, equal to run 12's byte for byte. Run 13 had signed off commit
-93ed781 as release 1.0 on run 12's build, before run 14 showed that its SDC views could not be rebuilt equal.
+Release 1.0 is commit a7266d3, RTL af80ea3, signed off by run 16: one `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` in a clean checkout of a7266d3 into an empty build folder, with no step by hand, which ran
+every stage, the ECO and the hand-off views and ended SIGNOFF PASS with the release bars, the rebuilt views, the
+faults of the project's own checks and the record check applied (`runs/16-release-one-make-signoff.rst`). The same
+inputs had been signed off at f836d1c by run 15, a second `make signoff` on the build of run 14 after the SDC views
+were made reproducible; run 13 had signed off commit 93ed781 on run 12's build before run 14 showed that its SDC
+views could not be rebuilt equal.
 
-Hand-off views of run 14, in `views/`: the LEF abstract `cfr.lef`, the Liberty views `cfr_ss.lib`, `cfr_tt.lib` and
-`cfr_ff.lib`, the constraints `cfr_func.sdc` and `cfr_shift.sdc`, and the measured latency `latency.txt` (206 valid
-samples, run 15). `make handoff` builds the sign-off netlist (`build/cfr/handoff/cfr.v`, 9.3 MB), the SPEF of each corner
-(97 MB each) and the GDS (97 MB), which are not committed; the sign-off run of the same build judged that GDS (DRC
-deck, LVS trace) and those parasitics (timing, slew, capacitance). The integration notes give the top what it needs.
+Hand-off views of run 14, in `views/`, which run 16 rebuilt byte for byte: the LEF abstract `cfr.lef`, the Liberty
+views `cfr_ss.lib`, `cfr_tt.lib` and `cfr_ff.lib`, the constraints `cfr_func.sdc` and `cfr_shift.sdc`, and the
+measured latency `latency.txt` (206 valid samples, run 16, commit a7266d3). `make handoff` builds the sign-off netlist
+(`build/cfr/handoff/cfr.v`, 9.3 MB), the SPEF of each corner (97 MB each) and the GDS (97 MB), which are not
+committed; the sign-off run of the same build judged that GDS (DRC deck, LVS trace) and those parasitics (timing,
+slew, capacitance). The integration notes give the top what it needs.
 
-Open at the release: nothing in `signoff/pending`. The known weaknesses above stand, among them the sign-off from an
-empty folder that took two invocations of `make signoff` (runs 14 and 15), the ECO's routing fallback that has not
-run to the end, and the SRAM timing, which rests on typical-only views.
+Open at the release: nothing in `signoff/pending`. The known weaknesses above stand, among them the ECO's routing
+fallback that has not run to the end, the SRAM timing, which rests on typical-only views, and the DRC deck's sample
+of 47 of 232 windows.
 
 ## Documents
 
@@ -156,9 +158,11 @@ SPEF one corner a session, LEF, netlist, SDC of both modes and GDS, from the ECO
 picture above), `make views` (copies the text views into `views/`) and `make signoff` (every stage to the ECO
 database and the views, then the whole sign-off run on it, `scripts/report_latency.py` and the project's own
 checks: the four-state reset check, the scan shift simulation of every chain, the scan enable timing check, the
-checks of the hand-off views and the floorplan check of the final database). From a clean checkout, run 14 reached the ECO database in 3 h 01 min on 8
-threads of this machine, 1 h 48 min of it in detailed routing, and the hand-off views in 11 minutes more; the whole
-sign-off run took 54 minutes (run 15; 39 in run 13).
+checks of the hand-off views and the floorplan check of the final database). From a clean checkout into an empty
+folder, on 8 threads, run 16 reached the ECO database in 1 h 32 min (50 minutes of it in detailed routing), the
+hand-off views in 5 minutes more, the end of the sign-off run in 26 minutes more and the end of the own checks in 12
+minutes more: 2 h 14 min in all. Run 14, on another host of the same kind, took 3 h 01 min to the ECO database, 1 h
+48 min of it in detailed routing, with the same results.
 `make signoff SIGNOFF_FLAGS=--release` gives the sign-off run the release bars. A stage reruns only when
 the content of one of its inputs or settings changes. Build outputs go to `build/`, which may be a link to a scratch
 disk.
