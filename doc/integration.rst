@@ -160,7 +160,9 @@ clock nets without wire parasitics. Sign-off reads hold as the
 ECO's own timing does: +9.0 ps at FF in both for run 10, +2.2 ps in both for run 12. The repair with routed
 parasitics before detailed routing keeps 10 ps, since detailed routing takes some of it: 7.2 ps in run 11 (+10.0 ps
 at global route, +2.8 ps after) and 7.7 ps in run 12 (+9.9 ps, +2.2 ps). The block's worst internal hold at FF is
-therefore +2.2 ps (run 12), and the ECO added no hold buffer.
+therefore +2.2 ps (run 12), and the ECO added no hold buffer. A top that needs more can have it: run 17 repaired run
+16's database to a 6 ps margin with 23 hold buffers and a full reroute, and left +5.2 ps at FF, with setup at SS
++14.9 ps (a database that was not signed off as a whole).
 
 Resets and programming
 ======================

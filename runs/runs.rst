@@ -190,5 +190,18 @@ after the last stage reached, macros excluded.
      - 69,248 placed with fill
      - 9,606
      - 16-release-one-make-signoff.rst
+   * - 17
+     - af80ea3
+     - experiment on run 16's database: the ECO with a 6 ps hold margin and ECO_ROUTE=full adds 23 hold buffers
+       and routes the whole block again to 0 violations; sign-off checks of timing, routing, DRC, LVS, equivalence
+       and gate-level simulation pass (partial run); not the signed-off database
+     - +14.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 router, 0 deck
+     - 69,271 placed with fill
+     - 9,608
+     - 17-eco-full-reroute.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.

@@ -94,11 +94,12 @@ Found by the runs or by reading them, and not changed:
 * The register handshake's waits after a reset were sized for the nominal clock ratio (2.5 ns against 941 ps) and
   simulated at it only.
 * The ECO's incremental detailed routing stopped on a pin without access points (DRT-1231) in its third pass on run
-  11's database, with and without taking up the wires around the new cells. The ECO now routes the whole block
-  again from the guides when that happens (`ECO_ROUTE`); that path was seen to start on run 11's database but has not
-  run to the end, and the ECOs of runs 12, 14 and 16 had nothing to change, so no ECO routing has completed since run
-  10. A full reroute of run 12's database with a 6 ps hold margin (23 hold buffers) was started beside run 14 and
-  stopped by its 21 GB memory cap in the router's first pass, to keep memory for run 14.
+  11's database, with and without taking up the wires around the new cells. The ECO then routes the whole block
+  again from the guides (`ECO_ROUTE`). That full reroute ran to the end in run 17, on run 16's database with a 6 ps
+  hold margin (23 hold buffers): 0 router and 0 deck violations, and the sign-off checks of timing, routing, DRC,
+  LVS, equivalence and gate-level simulation pass on it; it took 1 h 13 min and 22.9 GB at peak. The switch from the
+  incremental path to it on DRT-1231 has not run since run 11, and the ECOs of runs 12, 14 and 16 had nothing to
+  change.
 * The check of the Liberty views against flat timing leaves the top's clock nets without wire parasitics, and its
   port figures hold for the constraints' drivers and derates only.
 * Hold inside the block is repaired to 0 ps, since the flat check measured hold inside two instances 1.6 ps better
