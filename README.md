@@ -123,9 +123,9 @@ measured latency `latency.txt` (206 valid samples, run 16, commit a7266d3). `mak
 committed; the sign-off run of the same build judged that GDS (DRC deck, LVS trace) and those parasitics (timing,
 slew, capacitance). The integration notes give the top what it needs.
 
-Open at the release: nothing in `signoff/pending`. The known weaknesses above stand, among them the ECO's routing
-fallback that has not run to the end, the SRAM timing, which rests on typical-only views, and the DRC deck's sample
-of 47 of 232 windows.
+Open at the release: nothing in `signoff/pending`. The known weaknesses above stand, among them the ECO's switch to
+its full reroute on DRT-1231, not run since run 11 (the full reroute itself ran to the end in run 17), the SRAM
+timing, which rests on typical-only views, and the DRC deck's sample of 47 of 232 windows.
 
 ## Documents
 
