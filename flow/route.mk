@@ -74,26 +74,25 @@ DENSITY_SETTINGS = DENSITY_LAYERS DENSITY_TILE_UM KLAYOUT_TECH TECH_LEF CELL_LEF
 
 # Hand-off views
 # The run that the views' headers name
-export HANDOFF_RUN = 14
+export HANDOFF_RUN = 18
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF HANDOFF_DATABASE HANDOFF_RUN
 
 # Timing ECO
-# The ECO repairs against the final stage's parasitics. Its hold margin is the one kept inside the block for the
-# front-end top: flat timing at a top reads hold inside an ASAP7 block of this size 4 to 6 ps worse than the block
-# alone (Integration notes, Hold margin). The 10 ps of the earlier stages cover the change from estimated to
-# extracted parasitics (run 09: 9.6 ps at FF after global route, 2.9 ps once routed).
+# The ECO repairs against the final stage's parasitics. The 10 ps of hold margin in the earlier stages cover the
+# change from estimated to extracted parasitics (run 09: 9.6 ps at FF after global route, 2.9 ps once routed).
 # The database that is signed off: the routed block after the timing ECO
 FINAL = 7_eco
 export ECO_SETUP_MARGIN = 0
-# Hold is repaired to 0 ps: flat timing of two instances read this block's internal hold 1.6 ps better than the
-# block alone (Integration notes, Hold margin), and run 10's sign-off read FF hold as the ECO's own timing did
-# (+9.0 ps both), so neither reason asks for a margin.
-export ECO_HOLD_MARGIN = 0
+# Keep 6 ps of hold inside the block for the front-end top, where flat timing through the top's clock tree reads
+# hold inside an ASAP7 block of this size 4 to 6 ps worse than the block alone (Integration notes, Hold margin).
+# Run 17: 23 hold buffers.
+export ECO_HOLD_MARGIN = 6
 # Wires within this distance (um) of an ECO cell are taken up and routed again. ECO_ROUTE: incremental, which
-# falls back to full on DRT-1231, or full (flow/eco.tcl, Route).
+# falls back to full on DRT-1231, or full (flow/eco.tcl, Route). Incremental routing stopped 70 to 100 minutes in
+# on run 11's ECO, and full routing took 64 minutes in run 17, so full is the default.
 export ECO_REROUTE_HALO = 1.08
-export ECO_ROUTE = incremental
+export ECO_ROUTE = full
 ECO_SETTINGS = ROUTE_CORNERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REROUTE_HALO ECO_ROUTE REPAIR_TNS_PERCENT ROUTE_MAX_UTILIZATION \
 	DETAIL_ROUTE_ITERATIONS FILL_CELLS PHYSICAL_CELLS RCX_RULES
 
