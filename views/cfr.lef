@@ -1,4 +1,4 @@
-# cfr abstract, written by flow/handoff_abstract.tcl and flow/abstract_obs.py (make handoff) from 7_eco.odb of run 14
+# cfr abstract, written by flow/handoff_abstract.tcl and flow/abstract_obs.py (make handoff) from 7_eco.odb of run 18
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,4 +1,4 @@
-# cfr constraints of mode func, written by flow/handoff_abstract.tcl (make handoff) from 7_eco.odb of run 14
+# cfr constraints of mode func, written by flow/handoff_abstract.tcl (make handoff) from 7_eco.odb of run 18
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
