@@ -4,8 +4,15 @@ include flow/config.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
-.SECONDARY:
 .DELETE_ON_ERROR:
+
+# Keep every record and stage output
+# An empty .SECONDARY would do that too, but it makes every file intermediate, and a new target on a built tree
+# then runs again each stage that shares a record with it.
+ifeq ($(filter notintermediate,$(.FEATURES)),)
+$(error GNU make 4.4 or later is needed for .NOTINTERMEDIATE)
+endif
+.NOTINTERMEDIATE:
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit

@@ -215,6 +215,14 @@ views: handoff
 	@if [ -f $(HANDOFF)/latency.txt ]; then cp $(HANDOFF)/latency.txt views/; \
 	else echo "views: no $(HANDOFF)/latency.txt yet, views/latency.txt left as it is"; fi
 
+# SRAM paths of the signed-off database (Design review, DR-11 and DR-14)
+.PHONY: sram_report
+sram_report: $(B)/reports/$(FINAL)_sram_paths.txt
+$(B)/reports/$(FINAL)_sram_paths.txt: export REPORT_STAGE = $(FINAL)
+$(B)/reports/$(FINAL)_sram_paths.txt: $(call hashes,$(B)/$(FINAL).odb $(B)/$(FINAL).spef flow/report_final_sram.tcl \
+		flow/report_sram.tcl $(CORNER_INPUTS)) $(B)/settings/ECO.txt
+	$(call run_openroad,$(FINAL)_sram_report,report_final_sram)
+
 # Timing ECO on the routed block
 eco: $(B)/7_eco.gds
 $(B)/7_eco.odb $(B)/7_eco.def $(B)/7_eco.v &: $(call hashes,$(B)/6_final.odb $(B)/6_final.spef flow/eco.tcl \

@@ -6,7 +6,7 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
 scratch=${RECORDS_DIR:-$root/build/content_records}
-faults=(tests/faults/content_record_rewritten.patch)
+faults=(tests/faults/content_record_rewritten.patch tests/faults/content_record_secondary.patch)
 
 usage() {
   echo "usage: scripts/check_content_records.sh [--fault PATCH | --self-test]"
@@ -46,16 +46,16 @@ run_check() {
   echo "first content" > "$input"
   stage() {
     make -s -f "$work/Makefile" -f "$work/content_records.mk" BUILD_DIR="$work/build" RECORD_INPUT="$input" \
-      RECORD_VALUE="$1" "$work/build/record_test/stage.out" > "$work/make.log" 2>&1 \
+      RECORD_VALUE="$1" "${2:-$work/build/record_test/stage.out}" > "$work/make.log" 2>&1 \
       || { cat "$work/make.log"; cannot_run "make failed"; }
   }
   expect() {
     local count
-    count=$(wc -l < "$runs") || cannot_run "no run count in $runs"
+    count=$(grep -c "^${3:-stage}$" "$runs") || [ "$count" = 0 ] || cannot_run "no run count in $runs"
     if [ "$count" -eq "$1" ]; then
-      echo "  pass: $2 ($count runs)"
+      echo "  pass: $2 (${3:-stage} ran $count times)"
     else
-      echo "  FAIL: $2 ($count runs, expected $1)"
+      echo "  FAIL: $2 (${3:-stage} ran $count times, expected $1)"
       failed=1
     fi
   }
@@ -81,6 +81,12 @@ run_check() {
   expect 2 "same setting, nothing runs"
   stage two
   expect 3 "changed setting, the stage runs"
+
+  # Add a later stage to the built one, with the input dated again
+  touch -d "@$(( $(date +%s) + 15 ))" "$input"
+  stage two record_test_later
+  expect 1 "a new later stage runs" later
+  expect 3 "a new later stage that shares records with the built one, the built one does not run"
   return $failed
 }
 
