@@ -84,7 +84,7 @@ own_checks:
 	$(MAKE) scan_sim
 	$(MAKE) check_scan_enable
 	$(MAKE) check_views
-	$(MAKE) sram_report
+	$(MAKE) sram_report insertion_report
 	CHECK_BUILD_DIR=$(B) CHECK_ODB=$(B)/$(FINAL).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The own checks run even when the sign-off run fails, and the target then fails with it.

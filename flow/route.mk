@@ -223,6 +223,18 @@ $(B)/reports/$(FINAL)_sram_paths.txt: $(call hashes,$(B)/$(FINAL).odb $(B)/$(FIN
 		flow/report_sram.tcl $(CORNER_INPUTS)) $(B)/settings/ECO.txt
 	$(call run_openroad,$(FINAL)_sram_report,report_final_sram)
 
+# Clock insertion delay of the signed-off database, one corner a session (Integration notes, Clocks)
+.PHONY: insertion_report
+insertion_report: $(foreach corner,$(HANDOFF_CORNERS),$(B)/reports/$(FINAL)_insertion_$(corner).txt)
+$(B)/reports/$(FINAL)_insertion_%.txt: export CORNER = $*
+$(B)/reports/$(FINAL)_insertion_%.txt: export FINAL := $(FINAL)
+$(B)/reports/$(FINAL)_insertion_%.txt: $(call hashes,$(B)/$(FINAL).odb $(B)/$(FINAL).spef scripts/report_insertion.tcl \
+		$(SDC_FUNC))
+	@mkdir -p $(@D)
+	@echo "insertion_report: $*, $@"
+	@$(OPENROAD) scripts/report_insertion.tcl > $@.new 2>&1 || (tail -25 $@.new; false)
+	@mv $@.new $@
+
 # Timing ECO on the routed block
 eco: $(B)/7_eco.gds
 $(B)/7_eco.odb $(B)/7_eco.def $(B)/7_eco.v &: $(call hashes,$(B)/6_final.odb $(B)/6_final.spef flow/eco.tcl \
