@@ -203,5 +203,18 @@ after the last stage reached, macros excluded.
      - 69,271 placed with fill
      - 9,608
      - 17-eco-full-reroute.rst
+   * - 18
+     - af80ea3
+     - hand-off views and the whole sign-off with --release on run 17's ECO database, with the 6 ps hold margin
+       now committed: SIGNOFF PASS with rebuilt 6/6, faults 8/8 and record 19/19 against run 16's figures, own
+       checks pass
+     - +14.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, FF), both modes
+     - 0
+     - 0 router, 0 deck
+     - 69,271 placed with fill
+     - 9,608
+     - 18-hold-margin-views-signoff.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.
