@@ -34,7 +34,9 @@ Sign-off
    SIGNOFF PASS cfr: 31 passed; not applicable: frozen, antenna, levels
 
 The record check compared run 18 with run 16's figures in ``runs/signoff.csv`` and passed, since every figure
-moved by less than 2% (a slack by less than 2% of the period). The project's own checks passed: the scan shift
+moved by less than 2% (a slack by less than 2% of the period). A second whole sign-off run of the same build, with
+``--record`` and without the release bars (which refuse to record), passed 30 checks and wrote run 18's figures
+into ``runs/signoff.csv`` (commit fdcd65e). The project's own checks passed: the scan shift
 simulation (8 chains, 6,946 flops), the scan-enable check and its failing test, the four-state reset check, the
 three view checks and the floorplan check. The make ended with status 0 at 11:42 after 43 minutes.
 
