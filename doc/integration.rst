@@ -7,12 +7,12 @@ takes its samples from the band combiner on its west side and passes them to the
 long north and south edges abut the neighbouring paths, so they carry no pins. The registers are reached from an
 AHB-Lite bridge across the die.
 
-Every figure below names the run that made it. Run 12 is the block of RTL af80ea3, built from a clean checkout
-through the timing ECO and the hand-off views. Run 14 built it again from a clean checkout into an empty folder, and
-its final and ECO databases, netlists and pictures equal run 12's byte for byte, so run 12's figures are also run
-14's. The views committed in ``views/`` are run 14's. Run 16, one ``make signoff`` from a clean checkout into an empty
-folder on another host, built the same pictures and text views byte for byte and is the release sign-off. Earlier
-runs are named where a figure comes from them. Figures that depend on the SRAM timing rest on a typical-only SRAM model and are estimates.
+Every figure below names the run that made it. The routed block of RTL af80ea3 before the timing ECO is the same
+in runs 12, 14, 16 and 19, byte for byte. Run 17 applied the timing ECO to it with a hold margin of 6 ps inside the
+block, and run 18 built the hand-off views from that database and ran the whole sign-off on it. Run 19, one ``make
+signoff`` from a clean checkout of release 1.1 into an empty folder, built the same ECO database, pictures and views
+byte for byte and is the release sign-off, so run 18's figures are also run 19's. Earlier runs are named where a
+figure comes from them. Figures that depend on the SRAM timing rest on a typical-only SRAM model and are estimates.
 
 Views
 =====
@@ -52,13 +52,11 @@ driving cell on any input, so that no arc carries the driver's delay and the fas
      - the routed block with the kit's cell layouts; the SRAMs are outlines with pins, since the kit has no GDS
        for them
 
-The netlist, SPEF and GDS are not committed; ``make handoff`` builds them (run 12: netlist 9.3 MB, each SPEF 97 MB,
+The netlist, SPEF and GDS are not committed; ``make handoff`` builds them (run 18: netlist 9.3 MB, each SPEF 97 MB,
 GDS 97 MB), and the sign-off run of the same build judged the GDS (DRC deck, LVS trace) and the parasitics
-(timing, slew and capacitance). The views in ``views/`` are those of run 14, which differ from run 12's only in
-the header line and, in the SDC views, in write_sdc's date line, now dropped, and the order of the derates on the
-SRAMs' library cells, now sorted. The checks of ``make check_views`` pass on them (runs 15 and 16): the Liberty views agree
-with flat timing within 5 ps at SS and FF as written, the LEF agrees with the database and the GDS, and two
-instances abut as described under Abutment below.
+(timing, slew and capacitance). The views in ``views/`` are those of run 18. The checks of ``make check_views``
+pass on them (runs 18 and 19): the Liberty views agree with flat timing within 5 ps at SS and FF as written, the
+LEF agrees with the database and the GDS, and two instances abut as described under Abutment below.
 
 Pins and edges
 ==============
@@ -128,41 +126,41 @@ delay below, which is the delay from the pin to the clock pins of the registers 
      - FF
    * - ``clk``
      - 290 to 396 ps
-     - 213 to 295 ps
-     - 169 to 242 ps
+     - 212 to 293 ps
+     - 168 to 241 ps
    * - ``hclk``
-     - 70 to 85 ps
+     - 71 to 85 ps
      - 52 to 63 ps
      - 41 to 50 ps
 
-The figures come from ``scripts/report_insertion.tcl`` on run 12's ECO database with its parasitics, one corner a
-session, and include the 5% early and late derates. Sign-off's clock check gives the mean arrival at the port
-registers: 335, 247 and 198 ps on ``clk`` and 78, 57 and 45 ps on ``hclk`` at SS, TT and FF (run 12). The spread
-on ``clk`` also holds the SRAMs, which the tree clocks from buffers beside its leaves.
+The figures come from ``make insertion_report`` (``scripts/report_insertion.tcl``) on run 18's ECO database with
+its parasitics, one corner a session, and include the 5% early and late derates. Sign-off's clock check gives the
+mean arrival at the port registers: 335, 247 and 198 ps on ``clk`` and 78, 57 and 45 ps on ``hclk`` at SS, TT and
+FF (run 18). The spread on ``clk`` also holds the SRAMs, which the tree clocks from buffers beside its leaves.
 
 Port timing
 ===========
 
-Run 12's sign-off met every port budget at SS, TT and FF in both modes. In flat timing of run 12's ECO database
+Run 18's sign-off met every port budget at SS, TT and FF in both modes. In flat timing of run 18's ECO database
 against the budgets, with the constraints' derates and drivers, a top that reads the Liberty views sees the stream
-inputs 25.0 ps optimistic in setup and 23.2 ps in hold at SS (4.9 ps in hold at FF), and the AHB inputs 12.4 ps and
-11.7 ps at SS, because the views carry no derate and their pins see no port net; leave that margin on the block's
+inputs 25.0 ps optimistic in setup and 23.3 ps in hold at SS (5.0 ps in hold at FF), and the AHB inputs 12.6 ps and
+11.6 ps at SS, because the views carry no derate and their pins see no port net; leave that margin on the block's
 inputs. Without the derates and drivers, as the views are written, every group agrees within 2.5 ps.
 
 Hold margin inside the block
 ============================
 
-Inside the block, hold is repaired to 0 ps at SS and FF by the timing ECO. A margin would stand for the few ps by
-which flat timing at a top reads hold inside a block worse than the block timed alone; for this block the flat check
-measured the opposite: two instances behind one BUFx12 on each clock had a worst internal hold of +4.4 ps at FF
-against +2.8 ps alone (run 11, final stage), and +2.9 ps against +2.2 ps (run 12, ECO database), each with the top's
-clock nets without wire parasitics. Sign-off reads hold as the
-ECO's own timing does: +9.0 ps at FF in both for run 10, +2.2 ps in both for run 12. The repair with routed
-parasitics before detailed routing keeps 10 ps, since detailed routing takes some of it: 7.2 ps in run 11 (+10.0 ps
-at global route, +2.8 ps after) and 7.7 ps in run 12 (+9.9 ps, +2.2 ps). The block's worst internal hold at FF is
-therefore +2.2 ps (run 12), and the ECO added no hold buffer. A top that needs more can have it: run 17 repaired run
-16's database to a 6 ps margin with 23 hold buffers and a full reroute, and left +5.2 ps at FF, with setup at SS
-+14.9 ps (a database that was not signed off as a whole).
+The timing ECO repairs hold inside the block to a margin of 6 ps at SS and FF. Keep that margin in mind when the
+top is timed flat. The sign-off tool's notes for this kit (``signoff help closing``, ASAP7 at 20,000 cells and more)
+report that flat timing at a top read hold inside a block 4 to 6 ps worse than the block alone, through the top's
+clock tree. The block's own flat check cannot show that, because its top drives each clock of two instances from
+one BUFx12 without wire parasitics, and there it reads internal hold at FF about the same as the block alone: +5.4
+ps against +5.2 ps (run 18), and +2.9 ps against +2.2 ps before the margin was kept (run 12).
+
+The repair is timed on the parasitics of the routed block before the ECO, and the whole block is then routed again,
+so the margin left is a little under 6 ps. The block's worst internal hold is +5.2 ps at FF and +16.8 ps at SS (run
+18). The margin cost 23 hold buffers (run 17). The earlier stages repair to 10 ps, since detailed routing takes some
+of it: 7.7 ps in run 12 (+9.9 ps at global route, +2.2 ps after).
 
 Resets and programming
 ======================
@@ -200,7 +198,7 @@ swapped for scan flops. In shift both clocks run at 100 MHz and ``scan_en`` is 1
 be tied to 0. ASAP7's scan flop has only an inverted output, so each flop inverts the data it shifts, and a chain of
 odd length delivers its input inverted. The chains hold 6,946 flops in all.
 
-.. list-table:: Scan chains (run 12)
+.. list-table:: Scan chains (run 18)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -242,7 +240,7 @@ odd length delivers its input inverted. The chains hold 6,946 flops in all.
      - same polarity
 
 ``scan_en`` is timed in shift mode at every scan flop and clock gate against that register's own clock, with the
-tester's arrival 2 ns after each clock edge. The scan shift simulation of run 12 shifted a pattern through every chain
+tester's arrival 2 ns after each clock edge. The scan shift simulation of run 18 shifted a pattern through every chain
 of the sign-off netlist.
 
 Latency
@@ -264,7 +262,7 @@ The block's power pins are the VDD and VSS straps on M7, which run north to sout
 grid lands on them from above. Inside the block, M5 and M6 straps and the M1 and M2 rails carry the supply to the
 cells, and a macro grid joins the SRAMs' M4 power pins to M5.
 
-Run 12 drew 46.25 mW on the testbench's workload at TT, 32.46 mW of it in the SRAMs and 0.92 mW of leakage, all on
+Run 18 drew 46.25 mW on the testbench's workload at TT, 32.46 mW of it in the SRAMs and 0.92 mW of leakage, all on
 the one VDD rail; the clock tree took 5.62 mW. Its static IR drop was 1.32% (9.21 mV) of the supply, worst at the fine
 delay line's SRAM. The analysis takes the SRAMs at 8.8 mW in all
 (1.2 mW for each 256x32 macro and 2.0 mW for each two-port macro) and the logic at the activity of the workload.
@@ -279,7 +277,7 @@ The long edges carry no pins. The M1 and M2 rails run east to west along every r
 inside the die. The M7 supply pins run north to south from 1.071 um to 69.129 um at a 10.8 um pitch, 26 for each of
 VDD and VSS, so the same pattern repeats in every instance of the row, and no supply shape reaches the long edges.
 Global routing puts an obstruction on M2 to M7 over the 1.08 um margin of each long edge, so that no signal wire
-of the block lies there. In the GDS of run 12's ECO database no shape lies outside the die, the margins hold supply
+of the block lies there. In the GDS of run 18's ECO database no shape lies outside the die, the margins hold supply
 shapes only (the rails' ends and vias, the M3 to M5 strap ends and the M7 pins), and two instances placed as in the
 row (translated, or mirrored about either long edge) meet in no shape: the nearest approach across the seam is
 2.114 um, on M5. The LEF's obstructions cover the whole die on M1 to M7 and leave open only the signal pins on M4

@@ -216,5 +216,19 @@ after the last stage reached, macros excluded.
      - 69,271 placed with fill
      - 9,608
      - 18-hold-margin-views-signoff.rst
+   * - 19
+     - af80ea3
+     - one make signoff with --release from a clean checkout of 7246fab into an empty folder: every stage, the ECO
+       with the 6 ps hold margin and its full reroute, the views, SIGNOFF PASS with rebuilt 6/6, faults 8/8 and
+       record 19/19, own checks pass; run 16's final database and run 17's ECO database byte for byte; release
+       1.1 at 7246fab
+     - +14.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, FF), both modes
+     - 0
+     - 0 router, 0 deck
+     - 69,271 placed with fill
+     - 9,608
+     - 19-release-1.1-one-make-signoff.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.
