@@ -32,7 +32,7 @@ byte. Open items stand in `signoff/pending`; targets that `signoff` does not mea
 |---|---|---|---|---|
 | Core clock, setup at SS | 941 ps | +14.9 ps (func SS), +263.1 ps (TT), +368.7 ps (FF) | run 19, 7246fab | met |
 | Scan shift, setup | 10 ns on both clocks | +5,416.7 ps (shift SS) | run 19, 7246fab | met |
-| Hold, func | 0 ps or more at SS, TT and FF | +16.8 ps / +9.5 ps / +5.2 ps (6 ps margin kept by the ECO) | run 19, 7246fab | met |
+| Hold, func | 0 ps or more at SS, TT and FF | +16.8 ps / +9.5 ps / +5.2 ps (the ECO repairs to 6 ps before its full reroute) | run 19, 7246fab | met |
 | Hold, shift | 0 ps or more at SS, TT and FF | +16.8 ps / +9.5 ps / +5.2 ps | run 19, 7246fab | met |
 | Slew, capacitance, port buffers | Liberty and SDC limits | no pin over (worst slew 276.8 ps of 320 at SS); a buffer at every switching port | run 19, 7246fab | met |
 | Global route | no overflow | 0 | run 19, 7246fab | met |
