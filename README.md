@@ -107,9 +107,9 @@ Found by the runs or by reading them, and not changed:
 Release 1.1 is commit 7246fab, RTL af80ea3, signed off by run 19: one `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` in a clean checkout of 7246fab into an empty build folder, with no step by hand, which ran
 every stage, the ECO and the hand-off views and ended SIGNOFF PASS with the release bars, the rebuilt views, the
-faults of the project's own checks and the record check applied (`runs/19-release-1.1-one-make-signoff.rst`). It
-differs from release 1.0 (a7266d3, run 16) in the timing ECO only, which now keeps 6 ps of hold margin inside the
-block and routes the whole block again: 23 hold buffers, worst internal hold +5.2 ps at FF against +2.2 ps, setup
+faults of the project's own checks and the record check applied (`runs/19-release-1.1-one-make-signoff.rst`). Its
+design differs from release 1.0 (a7266d3, run 16) in the timing ECO only, which now keeps 6 ps of hold margin inside
+the block and routes the whole block again: 23 hold buffers, worst internal hold +5.2 ps at FF against +2.2 ps, setup
 +14.9 ps at SS against +14.0 ps. Run 18 had signed off the same database, built by run 17 from run 16's routed
 block, with the release bars (`runs/18-hold-margin-views-signoff.rst`).
 
