@@ -152,10 +152,11 @@ Hold margin inside the block
 
 The timing ECO repairs hold inside the block to a margin of 6 ps at SS and FF. Keep that margin in mind when the
 top is timed flat. The sign-off tool's notes for this kit (``signoff help closing``, ASAP7 at 20,000 cells and more)
-report that flat timing at a top read hold inside a block 4 to 6 ps worse than the block alone, through the top's
-clock tree. The block's own flat check cannot show that, because its top drives each clock of two instances from
-one BUFx12 without wire parasitics, and there it reads internal hold at FF about the same as the block alone: +5.4
-ps against +5.2 ps (run 18), and +2.9 ps against +2.2 ps before the margin was kept (run 12).
+report that flat timing of a top of 160,000 cells read hold inside a block 4 to 6 ps worse than the block alone,
+and advise keeping that margin in the block. The block's own flat check does not reproduce that figure. Its top
+drives each clock of two instances from one BUFx12 without wire parasitics and has no clock tree of its own, and it
+reads internal hold at FF about the same as the block alone: +5.4 ps against +5.2 ps (run 18), and +2.9 ps against
++2.2 ps before the margin was kept (run 12).
 
 The repair is timed on the parasitics of the routed block before the ECO, and the whole block is then routed again,
 so the margin left is a little under 6 ps. The block's worst internal hold is +5.2 ps at FF and +16.8 ps at SS (run

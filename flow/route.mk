@@ -84,8 +84,8 @@ HANDOFF_SETTINGS = RCX_RULES LIBERTY_SS LIBERTY_TT LIBERTY_FF HANDOFF_DATABASE H
 # The database that is signed off: the routed block after the timing ECO
 FINAL = 7_eco
 export ECO_SETUP_MARGIN = 0
-# Keep 6 ps of hold inside the block for the front-end top, where flat timing through the top's clock tree reads
-# hold inside an ASAP7 block of this size 4 to 6 ps worse than the block alone (Integration notes, Hold margin).
+# Keep 6 ps of hold inside the block for the front-end top: flat timing at an ASAP7 top has read hold inside a block
+# 4 to 6 ps worse than the block alone (Integration notes, Hold margin).
 # Run 17: 23 hold buffers.
 export ECO_HOLD_MARGIN = 6
 # Wires within this distance (um) of an ECO cell are taken up and routed again. ECO_ROUTE: incremental, which

@@ -5,8 +5,8 @@ Run 18: views and the whole sign-off with 6 ps of hold margin kept
 Release 1.0 repaired hold inside the block to 0 ps, and its worst internal hold at FF was +2.2 ps. The sign-off
 tool's notes for this kit (``signoff help closing``, ASAP7 at 20,000 cells and more) report that flat timing at a
 top read hold inside a block 4 to 6 ps worse than the block alone, and advise keeping that margin in the block. The
-block's own flat check drives two instances from one BUFx12 on each clock, without the top's clock tree, so it
-cannot show that effect. Commit 5a2655b therefore sets ``ECO_HOLD_MARGIN`` to 6 ps and ``ECO_ROUTE`` to ``full``,
+block's own flat check drives two instances from one BUFx12 on each clock and has no top clock tree, so it does not
+test that figure. Commit 5a2655b therefore sets ``ECO_HOLD_MARGIN`` to 6 ps and ``ECO_ROUTE`` to ``full``,
 the settings with which run 17 had built an ECO database from run 16's routed block (23 hold buffers, a full
 reroute, 0 router and 0 deck violations).
 
