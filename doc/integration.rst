@@ -8,11 +8,12 @@ long north and south edges abut the neighbouring paths, so they carry no pins. T
 AHB-Lite bridge across the die.
 
 Every figure below names the run that made it. The routed block of RTL af80ea3 before the timing ECO is the same
-in runs 12, 14, 16 and 19, byte for byte. Run 17 applied the timing ECO to it with a hold margin of 6 ps inside the
-block, and run 18 built the hand-off views from that database and ran the whole sign-off on it. Run 19, one ``make
-signoff`` from a clean checkout of release 1.1 into an empty folder, built the same ECO database, pictures and views
-byte for byte and is the release sign-off, so run 18's figures are also run 19's. Earlier runs are named where a
-figure comes from them. Figures that depend on the SRAM timing rest on a typical-only SRAM model and are estimates.
+in runs 12, 14, 16, 19 and 20, byte for byte. Run 17 applied the timing ECO to it with a hold margin of 6 ps inside
+the block, and run 18 built the hand-off views from that database and ran the whole sign-off on it. Runs 19 and 20,
+each one ``make signoff`` from a clean checkout into an empty folder (of release 1.1 and of release 1.2), built the
+same ECO database, pictures and views byte for byte, so run 18's figures are also theirs. Run 20 is the sign-off of
+release 1.2. Earlier runs are named where a figure comes from them. Figures that depend on the SRAM timing rest on a
+typical-only SRAM model and are estimates.
 
 Views
 =====
@@ -55,7 +56,7 @@ driving cell on any input, so that no arc carries the driver's delay and the fas
 The netlist, SPEF and GDS are not committed; ``make handoff`` builds them (run 18: netlist 9.3 MB, each SPEF 97 MB,
 GDS 97 MB), and the sign-off run of the same build judged the GDS (DRC deck, LVS trace) and the parasitics
 (timing, slew and capacitance). The views in ``views/`` are those of run 18. The checks of ``make check_views``
-pass on them (runs 18 and 19): the Liberty views agree with flat timing within 5 ps at SS and FF as written, the
+pass on them (runs 18, 19 and 20): the Liberty views agree with flat timing within 5 ps at SS and FF as written, the
 LEF agrees with the database and the GDS, and two instances abut as described under Abutment below.
 
 Pins and edges

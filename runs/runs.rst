@@ -230,5 +230,19 @@ after the last stage reached, macros excluded.
      - 69,271 placed with fill
      - 9,608
      - 19-release-1.1-one-make-signoff.rst
+   * - 20
+     - af80ea3
+     - one make signoff with --release from a clean checkout of 7eb6011 (with .NOTINTERMEDIATE) into an empty
+       folder: every stage, the ECO, the views, SIGNOFF PASS with rebuilt 6/6, faults 8/8 and record 19/19, own
+       checks with the SRAM and insertion reports pass; run 19's final and ECO databases byte for byte; release
+       1.2 at 7eb6011
+     - +14.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, FF), both modes
+     - 0
+     - 0 router, 0 deck
+     - 69,271 placed with fill
+     - 9,608
+     - 20-release-1.2-one-make-signoff.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.
