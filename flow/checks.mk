@@ -31,6 +31,12 @@ ci_random_start:
 	@echo "ci: bench on the RTL from random starts"
 	scripts/check_random_start.sh --self-test
 
+# Interface probes on the RTL, with three broken copies
+.PHONY: ci_probes
+ci_probes:
+	@echo "ci: interface probes on the RTL"
+	scripts/probe_interface.sh --self-test
+
 # Content records of the stages, with a broken copy of the Makefile
 .PHONY: ci_records
 ci_records:
@@ -59,7 +65,7 @@ ci_placed: ci_flow
 	scripts/check_placed.sh $(B)/3_2_detail.odb
 	scripts/test_check_placed.sh $(B)/3_2_detail.odb
 
-ci: ci_model ci_records ci_function ci_xprop ci_random_start ci_flow ci_placed ci_early ci_floorplan
+ci: ci_model ci_records ci_function ci_xprop ci_random_start ci_probes ci_flow ci_placed ci_early ci_floorplan
 	@echo "ci: all checks passed"
 
 # Scan enable timed at every test enable pin against its own clock, with the check shown to fail on broken constraints

@@ -156,7 +156,9 @@ new content or a new setting reruns it, and a stage added to a built one runs al
 the Makefile, runs
 `signoff run signoff/cfr.toml --only lock,design,bench,coverage,mutants`, runs the four-state reset check
 (`scripts/check_reset_xprop.sh`) and the testbench on the RTL from two random starts and from all ones
-(`scripts/check_random_start.sh`), each also on a deliberately broken copy of the RTL, takes the design through
+(`scripts/check_random_start.sh`), each also on a deliberately broken copy of the RTL, runs the interface probes
+on the RTL (`scripts/probe_interface.sh`: wait states, the access after setting BYPASS, and writes across two close
+core resets over the ratio of the clocks), also on three broken copies of the RTL, takes the design through
 global and detailed placement, checks the placed database for unconstrained endpoints, constraints that match
 nothing, illegal macros and unconnected supplies (`scripts/check_placed.sh`, also shown to fail on broken inputs),
 runs `signoff run --early` on it and holds it to the floorplan and scan targets with `scripts/check_floorplan.tcl`,
