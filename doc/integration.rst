@@ -108,11 +108,13 @@ Clocks
 ======
 
 ``clk`` runs at 1.0625 GHz (941 ps) and ``hclk`` at 400 MHz (2.5 ns). The two are asynchronous, and the block needs
-no phase relation between them. The register crossing does rely on their ratio. After a fabric reset the payload is
-held for two ``hclk`` periods, which must cover the four ``clk`` periods that the core needs to see the request fall,
-so the ``hclk`` period must be at least twice the ``clk`` period. The waits of the handshake after a reset (eight
-``clk`` cycles of the fabric's quiet level, three ``hclk`` edges after a fabric reset) were sized for the nominal
-ratio of 2.66 and simulated at it only.
+no phase relation between them. The register crossing does rely on their ratio: every ``hclk`` cycle must last from
+two to four ``clk`` periods. After a fabric reset the payload is held for two ``hclk`` periods, and these must cover
+the four ``clk`` periods that the core needs to see the request fall, which sets the lower bound. The waits of the
+handshake after a reset (eight ``clk`` cycles of the fabric's quiet level, three ``hclk`` edges after a fabric reset)
+are sized for the nominal ratio of 2.66, which sets the upper bound: with slower ``hclk`` a second core reset during
+the recovery from a first can let a write be performed and still end with ERROR. In run 21 that happened from 6.5
+``clk`` periods on, and in none of the 7,168 cases from 2 to 6.
 
 Both clocks have their own tree inside the block, balanced from the pin. Balance the top's tree to the insertion
 delay below, which is the delay from the pin to the clock pins of the registers and SRAMs.
@@ -182,8 +184,8 @@ and only become defined through the resets of both sides. Either reset can then 
 
 Program the block as follows.
 
-#. After ``rst_n`` rises, register accesses end with ERROR until the core has recovered. Read ID until the read ends
-   OKAY.
+#. After ``rst_n`` rises, register accesses end with ERROR until the core has recovered, which waits for
+   ``ahb_hresetn`` if that rises later. Read ID until the read ends OKAY.
 #. The block now runs in bypass with both thresholds at 0xFFFF. Load the pulse tables while BYPASS is 1.
 #. Write the two thresholds.
 #. Clear CONTROL.BYPASS.

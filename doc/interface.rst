@@ -161,9 +161,10 @@ Some errors are decided at once on the fabric side. Any other access crosses to 
 handshake, and the slave holds ``ahb_hreadyout`` low, with ``ahb_hresp`` at 0, until the core answers. Because the
 slave holds ``ahb_hreadyout`` low until an access has ended, two accesses never overlap, in the slave or in the core.
 
-The number of wait states depends on the phase of the two clocks and is not fixed, so a testbench must wait for
-``ahb_hreadyout`` rather than count cycles. The table below gives the counts simulated at the nominal clock periods.
-A synchronizer flop that resolves late can add up to two wait states to an access that crosses. That case was not
+The number of wait states is not fixed, so a testbench must wait for ``ahb_hreadyout`` rather than count cycles.
+The table below gives the counts simulated at the nominal clock periods over the phases of the two clocks (run 21).
+The larger count is that of an access whose address phase falls in the last cycle of an access that ended OKAY. A
+synchronizer flop that resolves late can add up to two wait states to an access that crosses. That case was not
 simulated.
 
 .. list-table:: Wait states
@@ -174,14 +175,14 @@ simulated.
      - Simulated
      - With late resolution
    * - register read or write
-     - 6
-     - up to 8
+     - 6 or 7
+     - up to 9
    * - table read or write
-     - 9
-     - up to 11
+     - 9 or 10
+     - up to 12
    * - ERROR decided by the core, before the two ERROR cycles
-     - 6
-     - up to 8
+     - 6 or 7
+     - up to 9
 
 Write data is taken from ``ahb_hwdata`` in the data phase. Read data is valid on ``ahb_hrdata`` in the cycle in which
 a read ends OKAY.
@@ -301,7 +302,7 @@ address not listed below is unmapped. Unlisted bits read 0, and writes to them a
      - none
      - word {hQ, hI}, tap = (address >> 2) & 255
    * - 0x2000 + 0x400 * i to 0x23FC + 0x400 * i
-     - FINE_TABLEi, i = 0, 1
+     - FINE_TABLEi, i = 0 to FINE_ALLOCATORS - 1
      - RW in bypass
      - none
      - word {hQ, hI}, {phase, tap} = (address >> 2) & 255
@@ -316,17 +317,17 @@ STATUS.BYPASS_ACTIVE
    (Specification, section Bypass). While it is 1 the tables can be accessed. It falls in the same cycle as BYPASS.
 
 STATUS busy bits
-   Bit 1 + i is 1 while coarse allocator i holds a pulse, and bit 4 + i is 1 while fine allocator i holds one. The
-   steps at which a bit rises and falls, within a few samples of the pulse's start and end, are not specified, so
-   compare these bits only away from those points. Bits 6 and 7 read 0, because only two fine allocators exist.
-   With BYPASS_ACTIVE at 1 all busy bits are 0.
+   Bit 1 + i is 1 while coarse allocator i holds a pulse, and bit 4 + i is 1 while fine allocator i holds one. A bit
+   rises and falls within eight valid samples of the step that assigns the pulse and of the step that delivers its
+   last product. The exact steps are not specified, so compare these bits only away from those points. Bits
+   4 + FINE_ALLOCATORS to 7 read 0. With BYPASS_ACTIVE at 1 all busy bits are 0.
 
 COARSE_THRESHOLD and FINE_THRESHOLD
    A sample or point is a peak candidate only when its squared magnitude exceeds T * T. The reset value 0xFFFF is
    above any sample, so no peak is found until you lower it. Bits [31:16] are ignored on write.
 
 CONFIG
-   Reads ``FINE_ALLOCATORS``, which is 2.
+   Reads ``FINE_ALLOCATORS`` (2 in the delivered block).
 
 Pulse tables
 ============
@@ -379,13 +380,16 @@ Resets and accesses
 The two resets are independent, and either can be asserted alone at any time.
 
 A core reset (``rst_n`` low) returns all registers to their reset values and leaves the tables unchanged. The datapath
-drops input samples and holds ``m_axis_tvalid`` at 0 while the core is in reset. The minimum length of ``rst_n``, the
-first accepted sample after it and the recovery time of the register port are given in the Specification, section
-Resets. The AHB slave keeps running, and the core performs no access while it is in reset or before it has recovered.
-An access meets a core reset in one of three ways.
+drops input samples and holds ``m_axis_tvalid`` at 0 while the core is in reset. The Specification, section Core
+reset, gives the minimum length of ``rst_n``, the edges from which samples are dropped and the core's internal reset
+begins, the first accepted sample after the reset and the recovery time of the register port. The AHB slave keeps
+running, and the core performs no access while it is in reset or before it has recovered. An access meets a core
+reset in one of three ways.
 
-* If the core completed the access before its internal reset began, the access ends with the core's response and
-  data. The reset then returns the registers to their reset values, but a table write stays in the table.
+* If the core completed the access before its internal reset began (Specification, section Core reset), the access
+  ends with the core's response and data. The reset then returns the registers to their reset values, but a table
+  write stays in the table. A table write that the core performed just before its internal reset can still end with
+  ERROR, and the word stays in the table.
 * If the access reaches the core during the reset, or its request is still waiting in the core when the reset ends,
   it ends with ERROR and has no effect. This holds for a reset of any legal length, even one shorter than an ``hclk``
   cycle.
@@ -417,9 +421,9 @@ the statement that the order is free.
        new request only after the previous acknowledge has fallen.
    * - table access and a CONTROL write that sets or clears BYPASS
      - The accesses are performed in bus order. A table access is performed only if BYPASS_ACTIVE is 1 when the core
-       acts on it, and otherwise it ends with ERROR and has no effect. A table access issued right after BYPASS is set
-       can therefore end with ERROR, which is why you poll STATUS first. After BYPASS is cleared, any table access
-       ends with ERROR.
+       acts on it, and otherwise it ends with ERROR and has no effect. BYPASS_ACTIVE rises before the core can act on
+       the next access, so the access after the write that sets BYPASS finds it at 1 (run 21). After BYPASS is
+       cleared, any table access ends with ERROR.
    * - table SRAM, allocator and table loader
      - They do not use a table at the same time. The loader owns the tables only while BYPASS_ACTIVE is 1, and all
        allocators are idle then.
@@ -433,7 +437,8 @@ the statement that the order is free.
        change in the same cycle. Samples compared after the write use the new value. With the stream stopped after S,
        the steps at which samples are compared are given in the Specification, section Threshold changes.
    * - CONTROL write setting BYPASS while samples flow
-     - The cut falls between two valid samples. Which one depends on the crossing and is free.
+     - The cut falls between two valid samples. Which one depends on the crossing and is free. Assignment and the
+       counters stop at the cut, and the allocators are cleared two ``clk`` cycles later.
    * - core reset during an access
      - If the core's acknowledge had already crossed to the fabric, the access ends with the core's response and
        data. Otherwise it ends with ERROR. Either way the registers hold their reset values after the reset. A table

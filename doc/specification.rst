@@ -388,7 +388,8 @@ There are two fine allocators (``FINE_ALLOCATORS``). Each owns one fine table th
 fractional phases, addressed as {phase[1:0], tap[5:0]}. An allocator holding position (m, phi) with weight w adds ``p(w,
 f[phi*64 + k])`` to the subtraction for y[m - 32 + k], for k = 0 to 63. For a report at sample m' it is busy while
 m' < m + 64 and free when m' >= m + 64, or when it is idle. Positions are compared modulo 256. An allocator's record
-expires 64 steps after it starts, which also keeps the modulo distance from wrapping.
+is kept through the 64th step after its start, the last step at which a report can fall before m + 64, which also
+keeps the modulo distance from wrapping.
 
 ``cfr_fine_assign`` decides each report in one cycle, and the allocator state written at step n is what step n + 1
 compares with. For the report of step n at position (m', phi') the first matching rule applies.
@@ -430,10 +431,10 @@ CONTROL.BYPASS resets to 1. While it is 1 no peak is assigned to an allocator, n
 assignment forgets its previous report, so rule 2 does not apply to the first report after bypass. Detection keeps
 running. With no pulses active, the output equals the input delayed by the latency L.
 
-Setting BYPASS (writing 1 while it is 0) clears all allocators and all products in flight at once, whether or not
-samples are flowing. The clear is a level that registers distribute to the allocator banks, and it opens their clock
-gates in the same way as a reset. This matters when the stream is stopped, because the allocator banks then receive
-no clock edges, and a synchronous clear could not reach them otherwise (Design review, DR-10 and DR-17).
+Setting BYPASS (writing 1 while it is 0) clears all allocators and all products in flight, whether or not samples are
+flowing. The clear is a level that registers distribute to the allocator banks, and it opens their clock gates in the
+same way as a reset. This matters when the stream is stopped, because the allocator banks then receive no clock edges,
+and a synchronous clear could not reach them otherwise (Design review, DR-10 and DR-17).
 
 BYPASS_ACTIVE rises at the third rising edge of ``clk`` after the edge at which the write sets BYPASS, once the clear
 has been clocked into all allocators. From then on the table loader owns the four pulse tables (two coarse and two
@@ -448,7 +449,9 @@ For a stream stopped after S when BYPASS is set, the effect in samples is as fol
 * A peak whose assignment step comes after S is assigned only if BYPASS is 0 again by that step.
 
 Coarse peak n is assigned at step n + AC, and the report of the window (n - 1, n) at step n + AF. If you set BYPASS
-while samples flow, the cut falls between two steps that depend on the timing of the crossing.
+while samples flow, the cut falls between two steps that depend on the timing of the crossing. Peak assignment and the
+counters stop at that cut, and the allocators are cleared two ``clk`` cycles later, so pulses in progress still
+contribute to the samples of the steps in those two cycles.
 
 Resets
 ======
@@ -463,11 +466,13 @@ Every clock gate is opened while its local reset is asserted, because a synchron
 whose clock is stopped (Design review, DR-4). At power-up this also clears banks that would otherwise stay unknown.
 
 A core reset alone returns all core registers to their reset values. BYPASS is 1, both thresholds are 0xFFFF, the
-counters are 0, the allocators are idle and the pipeline registers are 0. The core half of the handshake is reset
-as described below. Samples presented while the core is in reset are dropped, and ``m_axis_tvalid`` is 0. Let r be
-the first rising edge of ``clk`` at which ``rst_n`` is sampled high. Samples presented at edges r and r + 1 are
-dropped, and sample 0 is the first one presented with ``s_axis_tvalid`` high from edge r + 2 on. If ``rst_n`` rises
-within the synchronizer's setup and hold window, either that edge or the next one can be r.
+counters are 0, the allocators are idle and the pipeline registers are 0. The core half of the handshake is reset as
+described below. Let e be the first rising edge of ``clk`` at which ``rst_n`` is sampled low. Samples presented from
+edge e + 1 on are dropped, ``m_axis_tvalid`` is 0 from edge e + 4, and the core's internal reset, which ends every
+access in the core, begins at edge e + 4. Let r be the first rising edge of ``clk`` at which ``rst_n`` is sampled high.
+Samples presented at edges r and r + 1 are dropped, and sample 0 is the first one presented with ``s_axis_tvalid`` high
+from edge r + 2 on. If ``rst_n`` rises within the synchronizer's setup and hold window, either that edge or the next one
+can be r.
 
 The SRAMs are not cleared. The pulse tables keep their contents, and the delay lines still hold samples from before
 the reset. To keep those samples out of the result, two points are forced to 0 (Design review, DR-4 and DR-15).
@@ -481,11 +486,11 @@ In model terms c[j] = 0 and y[j] = 0 for all j < 0, whatever the SRAMs hold, and
 reset are 0.
 
 The fabric logic is not affected by a core reset. The core performs no access while it is in reset, and the register
-port recovers when the core's ready level has crossed back to the fabric. Ready rises at the eighth consecutive
-``clk`` edge after the handshake's local reset has fallen at which the synchronized quiet level of the fabric is high
-(see Handshake across resets), which is edge r + 11 at the earliest. The fabric sees it two ``hclk`` edges later, plus
-up to one ``hclk`` period for the phase of the two clocks. An access accepted before then ends with ERROR, and one
-accepted afterwards ends normally.
+port recovers when the core's ready level has crossed back to the fabric. Ready rises at the eighth consecutive ``clk``
+edge after the handshake's local reset has fallen at which the synchronized quiet level of the fabric is high (see
+Handshake across resets), which is edge r + 11 at the earliest, or later if ``ahb_hresetn`` rises after ``rst_n``. The
+fabric sees it two ``hclk`` edges later, plus up to one ``hclk`` period for the phase of the two clocks. An access
+accepted before then ends with ERROR, and one accepted afterwards ends normally.
 
 Fabric reset
 ------------
@@ -521,11 +526,11 @@ handshake must survive a reset of either side, and the following rules achieve t
 * The payload and read-data registers have no reset. After a fabric reset the payload is held unchanged until the
   core must have seen the request fall, so the core cannot capture a half-cleared payload. A core reset does not
   clear read data that the fabric is about to capture (Design review, DR-16).
-* The core acts on a request only after the fabric has been quiet since its reset. The fabric drives quiet while it
-  sees ready low and has no request up, and then it can raise none, so a quiet level seen for eight ``clk`` cycles
-  means that no request raised on an old ready level is still in the synchronizer. The core signals that it acts
-  on requests as the ready level, which is synchronized into ``hclk``. While ready is low, new accesses and any
-  request already waiting end with ERROR (Design review, DR-6 and DR-20).
+* The core acts on a request only after the fabric has been quiet since its reset. The fabric drives quiet while
+  ``ahb_hresetn`` is high, it sees ready low and it has no request up, and then it can raise none, so a quiet level seen
+  for eight ``clk`` cycles means that no request raised on an old ready level is still in the synchronizer. The core
+  signals that it acts on requests as the ready level, which is synchronized into ``hclk``. While ready is low, new
+  accesses and any request already waiting end with ERROR (Design review, DR-6 and DR-20).
 * The core watches the request while it is busy. An access whose request falls, which only a fabric reset causes,
   runs to its end without an acknowledge (Design review, DR-5).
 * An acknowledge that the fabric has already seen takes priority over a low ready level, so an access that the core

@@ -246,3 +246,7 @@ after the last stage reached, macros excluded.
      - 20-release-1.2-one-make-signoff.rst
 
 Run 04 (``04-mutants.rst``) records the mutant check and the tests it led to.
+
+Run 21 (``21-interface-probes.rst``) records the interface probes on the RTL of commit 8e41fdb: wait states at the
+nominal clocks, the access right after setting BYPASS, and a write across two close core resets over the ratio of
+the clocks. It has no layout.

@@ -86,8 +86,10 @@ Found by the runs or by reading them, and not changed:
   stitched; its chain tracing through buffers was seen to fail only on run 09's database before commit 5cc019c.
 * ABC's delay target has no effect on this netlist, and the interpolator's adders stay ripple-like; they are the
   tightest functional paths.
-* The register handshake's waits after a reset were sized for the nominal clock ratio (2.5 ns against 941 ps) and
-  simulated at it only.
+* The register handshake's waits after a reset are sized for the nominal clock ratio (2.5 ns against 941 ps), so
+  every `hclk` cycle must last from two to four `clk` periods (Integration notes, Clocks). From 6.5 `clk` periods
+  per `hclk` cycle, a second core reset during the recovery from a first let a write be performed and still end
+  with ERROR (run 21).
 * The ECO routes the whole block again after its changes (`ECO_ROUTE=full`), which took 1 h 04 min of the ECO's
   1 h 13 min in run 17. Its incremental mode stopped on a pin without access points (DRT-1231) in its third pass
   on run 11's database, and its switch from there to the full reroute has not run since run 11.
@@ -118,6 +120,12 @@ the measured latency `latency.txt` (206 valid samples, run 20, commit 7eb6011). 
 netlist (`build/cfr/handoff/cfr.v`, 9.3 MB), the SPEF of each corner (97 MB each) and the GDS (97 MB), which are not
 committed; the sign-off run of the same build judged that GDS (DRC deck, LVS trace) and those parasitics (timing,
 slew, capacitance). The integration notes give the top what it needs.
+
+Commits after 7eb6011 leave the RTL, the constraints, the flow stages and the sign-off configuration as they are:
+they record run 20, add the interface probes to CI (`make ci_probes`) and
+correct the Interface, the Specification and the integration notes where run 21 or a reading of the RTL showed them
+wrong or silent (wait states, setting BYPASS while samples flow, the start of a core reset, the fabric's quiet
+level, the clock ratio, other values of `FINE_ALLOCATORS`).
 
 Open at the release: nothing in `signoff/pending`. The known weaknesses above stand, among them the hold margin,
 which rests on the tool's notes, the SRAM timing, which rests on typical-only views, and the DRC deck's sample of
