@@ -170,7 +170,7 @@ core resets over the ratio of the clocks), also on three broken copies of the RT
 global and detailed placement, checks the placed database for unconstrained endpoints, constraints that match
 nothing, illegal macros and unconnected supplies (`scripts/check_placed.sh`, also shown to fail on broken inputs),
 runs `signoff run --early` on it and holds it to the floorplan and scan targets with `scripts/check_floorplan.tcl`,
-also shown to fail on a broken copy of the settings. On a clean clone it took 13 minutes at 7cb3148 on the host of
+also shown to fail on a broken copy of the settings. On a clean clone it took 12 minutes at 279a487 on the host of
 runs 16 to 20, with nothing else running (28 minutes at f836d1c on the host of runs 14 and 15).
 
 Other targets: `make synth`, `make place` (through detailed placement, cloning and repair), `make route` (scan
